@@ -1,0 +1,184 @@
+..  ===========================================================================
+..  design_review.rst : review findings, fixes and covering tests
+..  ===========================================================================
+
+=========================
+Analytics engine: review
+=========================
+
+1. Findings
+===========
+
+The implementation plan was reviewed before design work by reviewers who
+had no part in it, each working concrete cases through it. A second review
+of the plan added three cases (S1 to S3). The findings, their fixes and the
+test or run that covers each are listed below. Test names are runs of the
+top-level testbench (``+test=NAME``, Section 3 of the test plan in
+``tb/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - PE 0 alone raises a read request and the grant returns through two
+       registers, so the top sees the request for three more cycles and
+       issues the burst again. Results with valid and ready lose or repeat
+       records when the write buffer fills.
+     - major
+     - No valid and ready pair crosses the PE boundary. Requests, dispatches,
+       beats and completions are one-cycle pulses into reserved room, and
+       requests and results travel against credits.
+     - workload (write stalls), smoke (lone PE, back-to-back bursts)
+   * - R2
+     - MERGE where run 0 supplies every output: a 64-record region with
+       8-beat bursts is held about 141 cycles a burst at 100 cycles of
+       latency, one record every 2.2 cycles.
+     - major
+     - MERGE uses 4-beat bursts. The plan states ``L_max`` up to which full
+       rate holds, and the memory model stays inside it.
+     - merge (dominant run, cycle count against the model)
+   * - R3
+     - SUM with its destination at 0x1000_0020: records 0 and 1 belong to two
+       lines but are sent as one beat.
+     - major
+     - Every base address is 64-byte aligned. An unaligned one completes at
+       once with DESC_ERROR.
+     - errors (unaligned bases), sum_max and count (odd record counts)
+   * - R4
+     - SUM issues two bursts with two IDs, the second returns first and a key
+       that spans both is emitted twice.
+     - minor
+     - ARID is the PE and the run. Each R beat is written to the entry that
+       its AR allocated, and each PE's entries are delivered in allocation
+       order.
+     - reorder
+   * - R5
+     - Four PEs in MERGE read and write 64 B per cycle each, but the DRAM's
+       64 GB/s is shared.
+     - minor
+     - The memory model serves reads and writes independently. The plan
+       states that in the drive such operations run at the buffer's rate.
+     - workload (read rate figure)
+   * - R6
+     - Power-up or leaving shift with the root enable flop at 0: the root gate
+       stays closed through reset and most of the PE keeps random state.
+     - critical
+     - Every clock gate is enabled while its domain is in reset.
+     - gate-level simulation from random and all-ones starts, core_reset
+   * - R7
+     - A completion pulse launched on the ``clk`` edge that coincides with a
+       ``ctrl_clk`` edge is gone before the next ``ctrl_clk`` edge.
+     - major
+     - The core knows the phase from a toggle register on ``ctrl_clk``, and
+       every transfer to ``ctrl_clk`` is held until a ``ctrl_clk`` edge has
+       sampled it.
+     - queues (completions and dispatches in both phases)
+   * - R8
+     - After a core reset alone, the dispatcher leaves reset before the PE
+       and dispatches into it. A one-cycle ``rst_n`` pulse may be missed.
+     - major
+     - Dispatch only to a PE whose ready output is high. Minimum reset
+       lengths of 16 ``clk`` and 8 ``ctrl_clk`` cycles. The control domain
+       reports every lost task as CORE_RESET.
+     - core_reset (mid-traffic, access in the first cycle after reset)
+   * - R9
+     - SUM of one or zero records, or MERGE with an empty run not marked
+       finished: no completion is ever posted.
+     - major
+     - The aggregator flushes at the end of input, every task ends with an
+       end marker, and zero-length runs are finished at task start.
+     - sum_max, merge (zero, one and two records, one to four empty runs)
+   * - R10
+     - A four-beat write from 0x0F80 crosses 0x1000.
+     - minor
+     - Writes are single beats. Read requests are split at 4 KB.
+     - count, sum_max (4 KB crossings), protocol assertions in every run
+   * - R11
+     - On a 123 um side the west edge cannot hold three macros, and macros on
+       the north edge have their pin edge along the edge.
+     - major
+     - Near-square core, run-head buffer on the west edge with pins east,
+       staging macros in two mirrored pairs along the north edge.
+     - first placed PE, floorplan check in CI
+   * - R12
+     - ``clk`` insertion of about 300 ps against about 100 ps on ``ctrl_clk``
+       gives 200 ps of skew and a hold miss at FF at the crossings.
+     - major
+     - The ``ctrl_clk`` tree is built to the ``clk`` tree's insertion at the
+       crossing registers.
+     - top clock tree stage, sign-off hold at FF (not yet run)
+   * - R13
+     - Hold repair into the register files: 8 x 144 inputs at five buffers
+       each is 5,760 cells.
+     - minor
+     - Write mask tied high, macro clocks taken about 50 ps early.
+     - hold buffer count after the top's clock tree (not yet run)
+   * - R14
+     - An optional pipeline register on the distribution bus would change
+       every latency.
+     - minor
+     - No optional stage. The wire is budgeted in the plan.
+     - placed timing of the top's distribution paths
+   * - S1
+     - The root gate stops the write credit counter while the PE is idle.
+       Credits freed after the end marker reach a stopped counter and are
+       lost, so after a few idle spells the PE waits forever for a credit.
+     - major
+     - The credit counters and their input registers are on the ungated
+       clock, with the task interface.
+     - idle (several idle spells, then a task that needs every credit)
+   * - S2
+     - With only ``u_pe0`` free and tasks A and B waiting, the ready level
+       falls at the top four cycles after the dispatch, so B can be sent
+       into the same PE.
+     - major
+     - The dispatcher keeps a busy bit per PE, set at dispatch and cleared
+       by that PE's ``done_valid``. Dispatch needs ready high and busy clear.
+     - queues (one free PE, two tasks waiting)
+   * - S3
+     - A control reset alone while four tasks run: their completions later
+       arrive into a cleared completion queue, with no room reserved, or are
+       taken as completions of new tasks.
+     - major
+     - The core finishes the running tasks and discards their completions.
+       ``STATUS.DRAINING`` is set and ``SUBMIT`` refused until they end.
+     - ctrl_reset
+
+2. Changes after the review
+===========================
+
+Two changes to the plan were made while the specification was written. They
+were worked through the same cases as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Case
+     - Severity
+     - Change
+     - Covered by
+   * - C1
+     - With fixed distributor slots (cycle mod 4 equal to the PE number), a
+       task that runs alone waits 0 to 3 cycles for its first beat depending
+       on its dispatch cycle, so no fixed cycle count exists for it.
+     - minor
+     - Each PE is offered its next beat no sooner than 4 cycles after its
+       previous one, with round-robin among PEs offered together. The rate
+       per PE and the bus rate are unchanged.
+     - latency (cycle counts against the model), workload (read rate)
+   * - C2
+     - A request FIFO deep enough for every request a PE can have
+       outstanding needs 32 entries a PE in MERGE (256 records in 4-beat
+       bursts), over 5,000 flops at the top.
+     - minor
+     - The request FIFO has 4 entries and the PE holds one request credit for
+       each. The top returns a credit when a request leaves the FIFO.
+     - workload, merge
