@@ -276,7 +276,7 @@ The register map is listed below.
 =======  ==============  ====  =========  ==================================
 Offset   Name            Type  Reset      Contents
 =======  ==============  ====  =========  ==================================
-0x000    ID              RO    0x41450001 engine identifier and revision
+0x000    ID              RO    see below  engine identifier and revision
 0x004    CONFIG          RO    see below  sizes of this build
 0x008    CONTROL         RW    0          [0] IRQ_ENABLE
 0x00C    STATUS          RO    see below  queue levels and core state
@@ -298,15 +298,16 @@ Offset   Name            Type  Reset      Contents
 0x078    DESC_SRC3_LO    RW    0
 0x07C    DESC_SRC3_HI    RW    0
 0x080    DESC_COUNT3     RW    0
-0x084    SUBMIT          WO              any value: queue the descriptor
+0x084    SUBMIT          WO    n/a        any value: queue the descriptor
 0x0C0    CPL_INFO        RO    0          [31] valid, [13:12] pe,
                                           [10:8] status, [7:0] tag
 0x0C4    CPL_COUNT       RO    0          result count
 0x0C8    CPL_CYCLES      RO    0          cycle count
-0x0CC    CPL_POP         WO              any value: drop the head
+0x0CC    CPL_POP         WO    n/a        any value: drop the head
 =======  ==============  ====  =========  ==================================
 
-Bits that a register does not list read 0 and are not stored.
+Bits that a register does not list read 0 and are not stored. ``ID`` reads
+0x41450001.
 
 ``CONFIG`` reads ``[3:0]`` QUERY_ENTRIES, ``[7:4]`` the number of PEs (4),
 ``[11:8]`` the task queue depth (4) and ``[15:12]`` the completion queue

@@ -2,9 +2,9 @@
 ..  plan.rst : specification, floorplan and clocking of the engine
 ..  ===========================================================================
 
-===================================
+=====================================
 Analytics engine: implementation plan
-===================================
+=====================================
 
 1. Design
 =========
@@ -85,8 +85,10 @@ PEs take 4 x 32 B / 2 = 64 B per cycle. At 1.0 GHz this is 64 GB/s, the
 rate of two LPDDR5-8000 x32 channels, and one 512-bit beat per cycle on the
 buffer port. The two-cycle record interval is the PE's schedule. Every
 single-port SRAM in the PE gives one write slot and one read slot in each
-interval. A PE's interval phase starts at its ``task_valid``, so a task that
-runs alone has the same timing whenever it is dispatched.
+interval. A PE's interval phase starts at its ``task_valid`` and is aligned
+once more to the first beat of the task, so a task that runs alone has the
+same timing whenever it is dispatched and whatever the parity of the read
+latency.
 
 3.2 Read path
 -------------
@@ -188,13 +190,13 @@ simulation model of each shape used (``rtl/models/``).
 
 The macros of one engine are listed below.
 
-==========================  ============  ========================  =======  ======  ============
-Use                         Architected   Implemented               Per PE   Engine  Size (um)
-==========================  ============  ========================  =======  ======  ============
-PE staging, 256 x 256 bits  2 x 256x128   4 x ``fakeram_256x64``    4        16      16.72 x 42.0
-PE run-head, 64 x 256 bits  1 x 64x256    1 x ``fakeram7_64x256``   1        4       33.25 x 46.8
-Top read buffer, 1R1W       8 x 128x64    8 x ``fakeregfile_128x64``         8       8.36 x 33.6
-==========================  ============  ========================  =======  ======  ============
+============================  ============  ============================  ======  ======  ============
+Use                           Architected   Implemented                   Per PE  Engine  Size (um)
+============================  ============  ============================  ======  ======  ============
+PE staging, 256 x 256 bits    2 x 256x128   4 x ``fakeram_256x64``        4       16      16.72 x 42.0
+PE run-head, 64 x 256 bits    1 x 64x256    1 x ``fakeram7_64x256``       1       4       33.25 x 46.8
+Top read buffer, 1R1W         8 x 128x64    8 x ``fakeregfile_128x64``            8       8.36 x 33.6
+============================  ============  ============================  ======  ======  ============
 
 The macro count rises from the architected 20 to 28. The kit's memories
 have one typical timing view (clock-to-output 218 ps, setup and hold
@@ -217,12 +219,14 @@ query count and ``B(N) = ceil(N/2)`` the number of beats.
 =========  ===================================  ===================================
 Operation  Condition                            Cycle count
 =========  ===================================  ===================================
-COUNT      any N                                ``C_cnt + L + 4*B(Q) + 2*N + 2*Q
+COUNT      Q > 0 or N > 0                       ``C_cnt + L + 4*B(Q) + 2*N + 2*Q
                                                 + Lb``
+COUNT      Q = 0 and N = 0                      ``C_empty``
 SUM, MAX   N > 0                                ``C_agg + L + 2*N + Lb``
 SUM, MAX   N = 0                                ``C_empty``
 MERGE      output alternates run 0, 1, 2, 3     ``C_mrg + L + 2*N + Lb``
-           (equal run lengths, N their total)
+           (equal run lengths of at least 7,
+           N their total)
 MERGE      all runs empty                       ``C_empty``
 =========  ===================================  ===================================
 
@@ -236,16 +240,62 @@ dominant run adds exactly 2 cycles.
 ----------------------
 
 The fixed latencies are listed below. They are set by the pipeline as
-built and must not change.
+built and must not change. Each is the PE's share, counted between the
+PE's ports, plus the top's share, which is the read path from the PE's
+request to its first beat less ``L`` and the write path from the end marker
+to the completion less ``Lb``.
 
 ==========  =====  ====================================================
 Constant    Value  Made up of
 ==========  =====  ====================================================
-C_cnt       tbd
-C_agg       tbd
-C_mrg       tbd
-C_empty     tbd
+C_cnt       tbd    PE 12, top's read and write paths
+C_agg       tbd    PE 14, top's read and write paths
+C_mrg       tbd    PE 64, top's read and write paths
+C_empty     tbd    PE 6, top's write path
 ==========  =====  ====================================================
+
+The PE's stages are listed below. A stage counts from the cycle in which
+its input is high at the PE's port to the cycle in which its output is high
+at the port, so an end marker is counted at its ``wrreq_valid``. A record is
+first used in the cycle in which it stands in the consumer register, which
+is the compare cycle of the match unit and the aggregator and the run-head
+buffer write of the merge.
+
+=========================================================  ======
+Stage                                                      Cycles
+=========================================================  ======
+``task_valid`` to the first ``rdreq_valid``                4
+``rddata_valid`` to first use of the beat's lower record   5
+record interval                                            2
+SUM, MAX: last record's first use to end marker            7
+COUNT: last record's first use to end marker               2Q + 5
+MERGE: a head record's first use to its first compare      4
+MERGE: last record's compare to end marker                 5
+nothing to read: ``task_valid`` to end marker              6
+=========================================================  ======
+
+The PE aligns its record interval to the first beat of the task, so the
+count does not depend on the parity of ``L`` or on the dispatch cycle. A
+later beat that arrives out of step with the first waits one cycle for its
+staging write slot. In a lone task every beat arrives in step.
+
+The PE's shares add up as follows, with ``2N - 2`` cycles between the first
+and the last record:
+
+* SUM and MAX: 4 + 5 + 7 - 2 = 14.
+* COUNT: 4 + 5 + 5 - 2 = 12. The query beats arrive first, so the first
+  record's beat follows the first query beat by ``4*B(Q)``, and the results
+  leave 5, 7 and so on up to ``2Q + 3`` cycles after the last record's first
+  use. With N = 0 the results wait as long as they would after a record
+  whose beat followed the last query beat, so the same constant holds.
+* MERGE: 4 + 48 + 5 + 4 + 5 - 2 = 64. The 48 cycles are the first bursts
+  of runs 0 to 2 (12 beats at one every 4 cycles), which arrive before the
+  first beat of run 3 and with it the last head that the merge waits for.
+
+Two cases fall outside the table in Section 5. COUNT with Q = 0 and N = 0
+reads nothing and takes ``C_empty``. MERGE with equal runs of n records
+each has first bursts of ``min(4, B(n))`` beats, so its PE share is
+``16 + 12*min(4, B(n))``, which is 64 from n = 7 up.
 
 6. Clocks, resets and modes
 ===========================
@@ -334,29 +384,377 @@ standard-cell power.
 7. Interfaces and budgets
 =========================
 
-The top's port groups and their budgets are listed below.
+7.1 Top ports
+-------------
 
-============  ==========================================  ======  ==========================
-Group         Ports                                       Edge    Budget (func)
-============  ==========================================  ======  ==========================
-Buffer port   ``m_axi_*``, ``clk``, ``rst_n``             south   400 ps input and output
-Control port  ``s_axil_*``, ``irq``, ``ctrl_clk``,        west    1.0 ns input and output
-              ``ctrl_rst_n``
-Scan          ``scan_en``, ``scan_in``, ``scan_out``      west    1.0 ns at 5 ns in ``shift``
-============  ==========================================  ======  ==========================
+Port budgets count from the mean clock arrival at the registers of the
+port's clock, so they hold before and after the clock tree alike. The top's
+port groups and their budgets are listed below.
+
+============  ==========================================  ======  ==============  ==========  ==========
+Group         Ports                                       Edge    Clock           func        shift
+============  ==========================================  ======  ==============  ==========  ==========
+Buffer port   ``m_axi_*``, ``rst_n``                      south   ``clk``         400 ps      1.0 ns
+Control port  ``s_axil_*``, ``irq``, ``ctrl_rst_n``       west    ``ctrl_clk``    1.0 ns      1.0 ns
+Scan          ``scan_en``, ``scan_in``, ``scan_out``      west    by chain        400 ps      1.0 ns
+============  ==========================================  ======  ==============  ==========  ==========
+
+Each budget is the largest delay outside the engine, for inputs and
+outputs alike, and the smallest is 0. ``clk`` and ``ctrl_clk`` enter on the
+edges of their groups. The buffer port's and the control port's inputs are
+driven by ``BUFx2_ASAP7_75t_R`` in ``func``, and every other input,
+clocks included, by ``BUFx4_ASAP7_75t_R``. In ``shift`` every input is
+driven by ``BUFx4_ASAP7_75t_R``. Every output drives 4 fF.
+
+Scan chains 0 to 34 are timed on ``clk`` and chain 35 on ``ctrl_clk``, and
+``scan_en`` is timed on both. In ``func``, setup from ``scan_in`` and to
+``scan_out`` is not checked (Section 7.3), because the chains run about
+500 um from the west edge into the far partitions.
+
+7.2 Partition ports
+-------------------
 
 Every PE port is registered on both sides of the boundary, so each
-crossing is a flop-to-flop path with nearly a full cycle.
+crossing is one flop-to-flop path of 1000 ps, less 30 ps of setup
+uncertainty. The path is split at the PE's pin into the top's share, which
+is the PE's port budget, and the PE's own share.
+
+The top's longest share follows from its floorplan (Section 8). The four
+PEs stand in a row along the north edge of a top of about 530 x 265 um,
+with their pins on their south edges, and the top's logic lies in the
+strip below them. The read data bus runs from one distribution register at
+the centre of the strip to all four PEs in one cycle, about 340 um to the
+far pins of ``u_pe0``. With repeaters that path takes about 480 ps from the
+clock edge to the PE's pin, clock-to-output included. The write engine's
+buffers at the centre receive ``wrreq_*`` over the same distance in the
+other direction. Every other top register of a PE port is to be placed no
+farther from that PE's pins.
+
+The PE's share is short, because its port registers stand along its south
+edge: an input needs its buffer, the wire to the register and the setup
+time, and an output the clock-to-output time, the wire and its buffer. This
+is about 150 ps at SS. These distances and delays are estimates from the
+floorplan, and the placed top's timing replaces them.
+
+The partition's budgets are listed below. They apply to every port but
+``clk``, and ``scan_en`` is held by case analysis in both modes.
+
+======  ==========  ============  ============  ============  ==================================
+Mode    Period      Input, max    Input, min    Output, max   PE's own share (max)
+======  ==========  ============  ============  ============  ==================================
+func    1000 ps     550 ps        20 ps         550 ps        420 ps
+shift   5000 ps     2000 ps       20 ps         2000 ps       2970 ps
+======  ==========  ============  ============  ============  ==================================
+
+In ``func`` the top's 550 ps covers the read bus's 480 ps with 70 ps for
+clock skew between the top's registers and the PE's, and leaves the PE 420
+ps against its 150 ps. The minimum input delay of 20 ps is the fastest
+clock-to-output of the kit's flops at FF (``DFFHQNx1_ASAP7_75t_SL`` into
+``BUFx4_ASAP7_75t_R`` and 4 fF, timed on the kit's Liberty), since every
+input comes from a top register. The minimum output delay is 0, which asks
+nothing of the PE beyond its own clock-to-output.
+
+In ``shift`` the scan pins set the budget. The top's scan ports take 1.0 ns
+of the 5 ns, and the chain wire from the west edge to the pins of
+``u_pe3`` is about 520 um, or about 0.7 ns with repeaters, so the PE's scan
+pins see about 1.7 ns, rounded up to 2.0 ns. Every other PE port takes the
+same budget in ``shift``, since its paths are the functional ones at five
+times the period.
+
+Every PE input is driven by ``BUFx4_ASAP7_75t_R``, the size of the top's
+repeaters at the pins, and every PE output drives 4 fF, one repeater input
+and the first wire segment. These budgets are the partition's own and are
+not locked. They are stated in the partition's sign-off configuration,
+which holds its constraints to them.
+
+7.3 Constraints
+---------------
+
+The constraints are written in ps and fF, the units of the kit's Liberty,
+one file for each level and mode under ``constraints/``.
+
+``clk`` and ``ctrl_clk`` are both created on their ports. ``ctrl_clk`` is
+``clk`` divided by two outside the engine and rises with every other
+``clk`` edge, so the two are timed together with no generated clock and no
+clock group, and every crossing is a timed path of 1 ns. In ``shift`` both
+run at 5 ns in phase. Setup uncertainty is 30 ps and hold uncertainty 8 ps
+on both clocks in both modes. Cells and nets are derated by 5% early and
+late, and the memories, whose Liberty has a typical view only, by 10%
+(``set_timing_derate -cell_delay`` on their library cells).
+
+The case analysis and the exceptions are listed below, with their reasons.
+
+=========  ==========  ======================================  =============================================
+Level      Mode        Constraint                              Reason
+=========  ==========  ======================================  =============================================
+both       ``func``    ``scan_en`` held at 0                   functional operation; the flops' scan inputs
+                                                               stay timed, so the chains get their hold
+                                                               repair in this mode
+both       ``shift``   ``scan_en`` held at 1                   scan shift; it also holds every clock gate
+                                                               open through its test enable
+top        ``func``    no setup check from ``scan_in``         no flop selects its scan input while
+                                                               ``scan_en`` is 0; hold stays checked
+top        ``func``    no setup check to ``scan_out``          read by the tester in ``shift`` only, which
+                                                               times it; hold stays checked
+=========  ==========  ======================================  =============================================
+
+There is no other exception: no false path between the clocks, no
+multicycle path and no disabled arc. The SDC holds no name of an inner pin,
+so it serves unchanged after the scan swap and the stitching, whose ports
+are in the RTL from the start.
 
 8. Floorplan
 ============
 
-To be completed with the first placed run.
+8.1 Partition outline
+---------------------
+
+The partition's core is sized from its synthesized netlist at 53% starting
+utilization, counted as the cell area and the macro area over the core. The
+height is rounded to a multiple of 2.16 um, which is 8 rows of 0.27 um and
+45 M4 tracks of 0.048 um, so that a memory placed flush with the north edge
+keeps its M4 pins on track. The width is the area over that height, rounded
+to the 0.054 um site. The die adds 2.16 um on every side. The floorplan
+script sizes the core in this way from each netlist.
+
+The outline of the first synthesized netlist is given below.
+
+==============================  ==========================================
+Quantity                        Value
+==============================  ==========================================
+Cells of the netlist            21,754 cells, 3,575 um2
+Macros                          4 x 702.2 + 1 x 1,556.1 = 4,365 um2
+Core                            121.662 x 123.120 um (14,979 um2)
+Die                             125.982 x 127.440 um
+Core height over width          1.012
+Starting utilization            53.0%
+Placed utilization              57.9% (scan flops, taps, port buffers and
+                                repair included)
+==============================  ==========================================
+
+8.2 Partition memories
+----------------------
+
+Every memory of the kit has all its signal pins on the west edge of its
+unflipped outline, on M4. A memory whose pins must face east is mirrored
+about its vertical axis (``MY``). The staging banks are taken west to east
+in the order of their instance names, so that slice 0 holds the lowest
+64 bits.
+
+The memory places of the first netlist are listed below. Positions are the
+lower-left corners in the partition's coordinates.
+
+===============  ===============  ===========  =================  =========
+Memory           Master           Orientation  Position (um)      Pins face
+===============  ===============  ===========  =================  =========
+staging slice 0  fakeram_256x64   MY           (2.160, 83.280)    east
+staging slice 1  fakeram_256x64   R0           (28.880, 83.280)   west
+staging slice 2  fakeram_256x64   MY           (80.382, 83.280)   east
+staging slice 3  fakeram_256x64   R0           (107.102, 83.280)  west
+run-head buffer  fakeram7_64x256  MY           (2.160, 17.280)    east
+===============  ===============  ===========  =================  =========
+
+The staging banks stand flush with the north edge in two mirrored pairs,
+slices 0 and 1 at the west corner and slices 2 and 3 at the east corner,
+and each pair faces one shared pin channel. The channel is 10.0 um wide.
+A pair has 278 signal pins, at 0.288 um pitch along its 42 um edges, and
+they leave the channel southwards on M3 (0.036 um pitch) and M5 (0.048 um
+pitch), about 48 tracks per micron. The least channel of 8 um would give
+some 390 tracks, and the other 2 um hold the registers that drive and
+sample the banks.
+
+The run-head buffer stands on the west edge, pins east toward the merge
+logic. It is centred in the height that the staging banks leave, rounded
+down to 2.16 um, which leaves 15.12 um of rows south of it and 19.20 um
+north of it. Both gaps hold full rows with their own taps.
+
+A keep-out of 1.08 um (4 rows) surrounds every macro. No row is made in it,
+so no cell is placed there, and a pin channel of 10.0 um keeps 7.84 um of
+rows.
+
+The staging read goes into its register in the same cycle as the macro's
+output. Of the 1,000 ps period, 30 ps of uncertainty, 40 ps of setup and
+240 ps of clock-to-output (218 ps with the 10% derate of a typical-only
+view) leave 690 ps for the wire. In the placed partition each slice's read
+register stands beside its slice, and the latest read arrives at 261 ps,
+667 ps ahead of its setup at SS with ideal clocks. The memories' clocks,
+taken about 50 ps early at the clock tree, come out of that margin.
+
+8.3 Partition pins
+------------------
+
+Every one of the 1,181 ports lies on the south edge within its middle 80%,
+from 12.60 to 113.38 um. Pins are on M3 and M5, at least two tracks apart,
+which gives 8,686 places. Their order along the edge follows the logic
+behind them.
+
+8.4 Top outline
+---------------
+
+The top is sized from the partition. Its core is as wide as the four
+partitions side by side with three channels of 10 um, rounded to the site,
+and its die is half as tall as it is wide, with the core height rounded to
+2.16 um.
+
+The top's outline with the partition above is given below.
+
+==============================  ==========================================
+Quantity                        Value
+==============================  ==========================================
+Partition die                   125.982 x 127.440 um
+Core                            533.952 x 265.680 um
+Die                             538.272 x 270.000 um
+Die width over height           1.994
+Channels between partitions     10.0 um (limit 12 um)
+Strip south of the partitions   138.24 um high
+==============================  ==========================================
+
+The partitions ``u_pe0`` to ``u_pe3`` stand from west to east in one row,
+all in ``R0``, flush with the north edge of the core, at x = 2.160,
+138.142, 274.124 and 410.106 um and y = 140.400 um. No signal passes
+between neighbours, so the channels carry only the top's grid and rows of
+spare cells.
+
+The read buffer's eight register files stand in four mirrored pairs at the
+centre of the strip, from x = 196.722 to 341.602 um and y = 54.000 to
+87.600 um. Each pair shares a pin channel of 12.0 um for its 420 signal
+pins, which need about 9 um of M3 and M5 tracks, and neighbouring pairs
+stand 10 um apart. The files stand midway between the R data pins on the
+south edge and the partitions' read data pins, and the distribution
+register at the centre reaches the far end of ``u_pe0`` over about 300 um.
+
+The buffer port (``m_axi_*``, ``clk``, ``rst_n``, 1,217 pins) lies in the
+middle 50% of the south edge, from 134.57 to 403.70 um. The control port,
+the interrupt, the control clock and reset and the scan ports (188 pins)
+lie on the west edge below the partition row, from 2.16 to 140.40 um. The
+control registers and queues are placed at the west end, next to their
+pins.
+
+8.5 Layers and scan order
+-------------------------
+
+The routing layers of each level are listed below.
+
+=========  ===============  ===============================  ============
+Level      Signals          Grid                             Supply pins
+=========  ===============  ===============================  ============
+partition  M2 to M6         M1, M2, M5, M6                   M6
+top        M2 to M7         M1, M2, M5, M6, M8, M9           M9
+=========  ===============  ===============================  ============
+
+M1 carries only cell pins and rails. At the top, M7 holds only the
+landings of the via stacks down to the partitions.
+
+The scan chains are stitched by location after the first global
+placement. The flops of one clock are cut into as many columns of equal
+count as the clock has chains, from west to east, and each chain runs north
+through the west half of its column and back south through the east half,
+so that both its ends lie near the scan ports. The partition's 6,433 flops
+give chains of 804 and 805. Every ASAP7 scan flop has only QN, so each
+stage inverts in shift. A flop at an odd position from ``scan_in`` holds the
+inverse of the bit shifted in, and a chain of odd length ends on an
+inverter, so that ``scan_out`` repeats ``scan_in`` as many cycles later as
+the chain is long. The chain list, with each flop's position and
+inversion, is written to ``build/<level>/scan_chains.txt``.
 
 9. Power grid
 =============
 
-To be completed with the first placed run.
+9.1 Budget
+----------
+
+Static drop is at most 3% of the supply on VDD and on VSS. A partition's
+cells draw through the top's grid to the partition's M6 pins and then
+through the partition's own grid, so the two drops add. The budget is
+shared as 1.0% inside the partition (7.0 mV at the typical 0.70 V) and
+2.0% at the top (14.0 mV). Every SRAM macro counts 3 mW, which is 4.3 mA
+at 0.70 V.
+
+The grids are sized for 2 W/mm2 of cell power, about 30 mW over the
+partition's core, which is 2.86 uA per um2. This is a design point, not a
+measurement. The workload's power replaces it at sign-off.
+
+9.2 Partition grid
+------------------
+
+The partition's grid is listed below. Offsets run from the core edge to the
+centre of the VDD strap, and the VSS strap follows at the strap width plus
+its spacing.
+
+================  ==============================  ==========  ==========  ==========
+Layer             Use                             Width (um)  Pitch (um)  Offset (um)
+================  ==============================  ==========  ==========  ==========
+M1, M2            rails on every row edge         0.018       0.54        rows
+M5                vertical straps, 0.072 apart    0.120       10.80       1.08
+M5 over memories  straps on the M4 supply bars    0.120       5.40        0.54 from
+                                                                          the macro
+M6                horizontal straps, supply pins  0.288       10.80       1.08
+                  0.096 apart
+================  ==============================  ==========  ==========  ==========
+
+The drop at the design point is made up as listed below, with the kit's
+wire resistances at minimum width scaled to each strap.
+
+==============================  ==========================================  ==========
+Part                            Working                                     Drop (mV)
+==============================  ==========================================  ==========
+Rails between M5 straps         1.54 uA/um on 27.9 ohm/um (M1 and M2 in     0.63
+                                parallel) over 10.8 um
+M5 straps between M6 straps     30.9 uA/um on 3.86 ohm/um over 10.8 um      1.74
+M5 to M6 vias                   333 uA through two V5 cuts of 11.8 ohm      1.97
+M2 to M5 via stacks             16.6 uA through V2, V3 and two V4 cuts      0.67
+Total                                                                       5.01
+==============================  ==========================================  ==========
+
+The total is 0.72% of the supply, inside the 1.0% share. Straps at twice
+the pitch would quadruple the strap term alone to 7 mV, so 10.8 um is the
+widest pitch that fits. Each memory draws its 3 mW through M5 straps at
+half the core pitch, which keeps its drop near that of the logic.
+
+The grid of the placed partition was analysed with the placed power
+estimate (default switching activity, 2.7 mW of cells) and 3 mW for every
+memory. The worst drop is 4.0 mV on VDD (0.58%) and 4.6 mV on VSS (0.65%).
+It lies at the staging memories (3.7 mV) and at clock gates that still
+drive whole clock nets before the tree is built. 99.9% of the cells see
+under 1.9 mV. These figures are estimates, because the activity is a default
+and the memories' power is the assumed 3 mW.
+
+9.3 Top grid
+------------
+
+The top's grid is listed below. In the strip it repeats the partition's
+grid. Its M6 straps are placed on the partitions' M6 pitch, and the M8
+straps run midway between them, so that the via stacks from M9 down to M6
+clear every M8 strap.
+
+================  ==============================  ==========  ==========
+Layer             Use                             Width (um)  Pitch (um)
+================  ==============================  ==========  ==========
+M1, M2            rails on every row edge         0.018       0.54
+M5                vertical straps in the strip    0.120       10.80
+M6                horizontal straps in the strip  0.288       10.80
+M8                horizontal straps in the strip  1.600       21.60
+M9                vertical straps over the whole  1.600       21.60
+                  die, supply pins
+================  ==============================  ==========  ==========
+
+Via stacks join M9 to M6 at every crossing of one net, in the strip and
+over the partitions, where they land on the partitions' M6 pins with
+landings on M7 and M8 only. M8 joins M9 at every crossing. The stacks and
+the M8 to M9 vias use a cut pitch of 0.114 um, because the default via
+arrays above M6 break the cut spacing rules. The platform gives M8 and M9
+no resistance, so the flow sets them to 8.4e-3 and 8.9e-3 kohm/um for its
+timing and drop analyses.
+
+At the design point the engine draws about 0.30 A: four partitions at
+30 mW of cells and 15 mW of memories, the top's cells and 24 mW for the
+eight register files. Fed over its M9 straps, the top's own drop lies in
+the via stacks and stays under 1 mV. Fed from bumps at a pitch B, the M9
+straps (0.25 ohm/um at 0.4 ohm a square) carry 46 uA/um between feeds, a
+drop of about 3.6 mV (0.5%) at B = 50 um and 14 mV (2.0%) at B = 100 um,
+before M8 shares the current. The mesh therefore holds the top's share for
+feed points up to 100 um apart. The top's grid has not yet been analysed
+with its netlist.
 
 10. Implementation flow
 =======================

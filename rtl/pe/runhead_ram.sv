@@ -1,0 +1,23 @@
+// ===========================================================================
+// runhead_ram.sv : merge run-head buffer, 64 x 256 bits
+// ===========================================================================
+
+module runhead_ram (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write_enable,
+  input  logic [5:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  fakeram7_64x256 u_ram (
+    .rd_out  (read_data),
+    .addr_in (address),
+    .we_in   (write_enable),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (enable)
+  );
+
+endmodule
