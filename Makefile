@@ -1,0 +1,265 @@
+# ===========================================================================
+# Makefile : build, checks and sign-off of the analytics engine
+# ===========================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+THREADS  := 8
+TECH_DIR := build/tech
+
+# The installed flow folder that holds the kit's platform
+export FLOW_HOME ?= /opt/orfs/flow
+STAMPS   := build/stamps
+
+PE  := analytics_pe
+TOP := analytics_engine
+
+# Layout stages in order; each reads the database of the one before
+STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place \
+          cts route eco final
+
+# CI runs the partition's flow through global placement, the scan stitch
+# and the legalizing detailed placement, since its checks want stitched
+# chains and no cell in a keep-out.
+CI_STAGE := detail_place
+
+# Stage whose database gives the partition's abstract at the top; the top
+# can start from an earlier one (make place-top PE_ABSTRACT_FROM=detail_place)
+PE_ABSTRACT_FROM := final
+
+.PHONY: all tech synth-pe synth-top place-pe place-top abstract-pe equiv-pe \
+        equiv-pe-placed equiv-top ci ci-function-pe ci-function-top ci-early-pe \
+        ci-early-top ci-floorplan signoff clean design-files FORCE
+
+all: place-pe
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# A stage is redone when what it reads changes in content, not in date.
+# The stamp of a stage holds the hashes of its inputs and its command
+# words; it is rewritten only when they differ, and the stage depends on it.
+#   $(call stamp,NAME,FILES,WORDS)
+define stamp
+$(STAMPS)/$(1).sha: FORCE $(2)
+	@mkdir -p $$(@D)
+	@{ printf '%s\n' $$(strip $(3)); sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Technology
+# ---------------------------------------------------------------------------
+
+tech: $(TECH_DIR)/tech.tcl
+
+$(eval $(call stamp,tech,scripts/tech_setup.tcl,'$(FLOW_HOME)'))
+
+$(TECH_DIR)/tech.tcl: $(STAMPS)/tech.sha
+	tclsh scripts/tech_setup.tcl $(TECH_DIR)
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+# RTL of each level, in the order of its design file
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+PE_FILES  := $(call design_files,$(PE))
+TOP_FILES := $(call design_files,$(TOP))
+
+# The top is built with the partition as a black box
+SYNTH_BLACKBOX_$(PE)  :=
+SYNTH_BLACKBOX_$(TOP) := $(PE)
+
+synth-pe: build/$(PE)/synth/netlist.v
+synth-top: build/$(TOP)/synth/netlist.v
+
+# $(call synthesis,DESIGN,FILES)
+define synthesis
+$(call stamp,synth-$(1),$(2) designs/$(1).json constraints/$(1).func.sdc \
+    $(SYNTH_SCRIPT) tools/tools.mk $(TECH_DIR)/tech.tcl,\
+    '$$(SYNTH_VERSION)' $(THREADS) '$(SYNTH_BLACKBOX_$(1))')
+
+build/$(1)/synth/netlist.v: $(STAMPS)/synth-$(1).sha
+	@mkdir -p build/$(1)/synth
+	printf '%s\n' $(2) > build/$(1)/synth/files.txt
+	DESIGN=$(1) TECH_DIR=$(TECH_DIR) THREADS=$(THREADS) \
+	SYNTH_OUT=build/$(1)/synth SYNTH_FILES=build/$(1)/synth/files.txt \
+	SYNTH_SDC=constraints/$(1).func.sdc SYNTH_BLACKBOX='$(SYNTH_BLACKBOX_$(1))' \
+	    $$(SYNTH_RUN) > build/$(1)/synth/synth.log 2>&1 \
+	    || { tail -30 build/$(1)/synth/synth.log; exit 1; }
+	grep -h -e FLOW-040 -e "^synthesis:" build/$(1)/synth/synth.log
+endef
+
+$(eval $(call synthesis,$(PE),$(PE_FILES)))
+$(eval $(call synthesis,$(TOP),$(TOP_FILES)))
+
+# Every RTL file of a level is named in its design file
+design-files:
+	@for file in $(wildcard rtl/common/*.sv rtl/pe/*.sv); do \
+	    grep -q "\"$$file\"" designs/$(PE).json || { echo "designs/$(PE).json lacks $$file"; exit 1; }; \
+	done
+	@for file in $(wildcard rtl/common/*.sv rtl/pe/*.sv rtl/top/*.sv); do \
+	    grep -q "\"$$file\"" designs/$(TOP).json || { echo "designs/$(TOP).json lacks $$file"; exit 1; }; \
+	done
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+# The first stage reads the netlist, every later one the stage before it.
+$(foreach index,$(shell seq 2 $(words $(STAGES))),\
+    $(eval before_$(word $(index),$(STAGES)) := $(word $(shell expr $(index) - 1),$(STAGES))))
+
+stage_input = $(if $(before_$(2)),build/$(1)/$(before_$(2)).odb,build/$(1)/synth/netlist.v)
+
+# Views of the partition that the top's stages read
+PE_ABSTRACT := build/$(PE)/abstract/$(PE).lef build/$(PE)/abstract/$(PE).ss.lib
+BLOCK_VIEWS_$(PE)  :=
+BLOCK_VIEWS_$(TOP) := $(PE_ABSTRACT)
+
+# $(call layout_stage,DESIGN,STAGE)
+define layout_stage
+$(call stamp,$(2)-$(1),$(call stage_input,$(1),$(2)) flow/$(2).tcl flow/common.tcl \
+    flow/settings/$(1).tcl constraints/$(1).func.sdc $(TECH_DIR)/tech.tcl \
+    $(BLOCK_VIEWS_$(1)),'$$(PNR_VERSION)' $(THREADS))
+
+build/$(1)/$(2).odb: $(STAMPS)/$(2)-$(1).sha
+	@mkdir -p build/$(1)/logs
+	DESIGN=$(1) BUILD_DIR=build/$(1) TECH_DIR=$(TECH_DIR) THREADS=$(THREADS) \
+	SDC_FILE=constraints/$(1).func.sdc \
+	    $$(PNR_RUN) flow/$(2).tcl > build/$(1)/logs/$(2).log 2>&1 \
+	    || { tail -30 build/$(1)/logs/$(2).log; exit 1; }
+	@test -s build/$(1)/$(2).def || { echo "flow/$(2).tcl wrote no build/$(1)/$(2).def"; exit 1; }
+endef
+
+$(foreach design,$(PE) $(TOP),$(foreach stage,$(STAGES),\
+    $(eval $(call layout_stage,$(design),$(stage)))))
+
+place-pe: build/$(PE)/detail_place.odb
+place-top: build/$(TOP)/detail_place.odb
+
+# Abstract of the partition for the top: its LEF and one timing view for
+# each corner, each written in a session of its own
+PE_VIEWS := $(PE_ABSTRACT) build/$(PE)/abstract/$(PE).tt.lib build/$(PE)/abstract/$(PE).ff.lib
+
+view_files_ss = build/$(PE)/abstract/$(PE).lef build/$(PE)/abstract/$(PE).ss.lib
+view_files_tt = build/$(PE)/abstract/$(PE).tt.lib
+view_files_ff = build/$(PE)/abstract/$(PE).ff.lib
+
+# $(call abstract_view,CORNER)
+define abstract_view
+$(call stamp,abstract-$(1)-$(PE),build/$(PE)/$(PE_ABSTRACT_FROM).odb flow/abstract.tcl \
+    flow/common.tcl flow/settings/$(PE).tcl constraints/$(PE).func.sdc $(TECH_DIR)/tech.tcl,\
+    '$$(PNR_VERSION)' $(THREADS) $(PE_ABSTRACT_FROM))
+
+$(view_files_$(1)) &: $(STAMPS)/abstract-$(1)-$(PE).sha
+	@mkdir -p build/$(PE)/abstract build/$(PE)/logs
+	DESIGN=$(PE) BUILD_DIR=build/$(PE) TECH_DIR=$(TECH_DIR) THREADS=$(THREADS) \
+	SDC_FILE=constraints/$(PE).func.sdc CORNER=$(1) ABSTRACT_FROM=$(PE_ABSTRACT_FROM) \
+	    $$(PNR_RUN) flow/abstract.tcl > build/$(PE)/logs/abstract_$(1).log 2>&1 \
+	    || { tail -30 build/$(PE)/logs/abstract_$(1).log; exit 1; }
+endef
+
+$(foreach corner,ss tt ff,$(eval $(call abstract_view,$(corner))))
+
+abstract-pe: $(PE_VIEWS)
+
+# ---------------------------------------------------------------------------
+# Equivalence with the RTL
+# ---------------------------------------------------------------------------
+
+EQUIV_INPUTS = $(call EQUIV_FILES,$(1)) build/$(1)/synth/netlist.v $(TECH_DIR)/tech.tcl
+
+equiv-pe: build/$(PE)/equiv/synth/PASS
+# The scan chains must be stitched first: open scan inputs are refused.
+equiv-pe-placed: build/$(PE)/equiv/$(CI_STAGE)/PASS
+equiv-top: build/$(TOP)/equiv/synth/PASS
+
+# $(call equivalence_synth,DESIGN)
+define equivalence_synth
+$(call stamp,equiv-synth-$(1),$(call EQUIV_INPUTS,$(1)),'$$(EQUIV_VERSION)' $(THREADS))
+
+build/$(1)/equiv/synth/PASS: $(STAMPS)/equiv-synth-$(1).sha
+	rm -f $$@
+	DESIGN=$(1) TECH_DIR=$(TECH_DIR) THREADS=$(THREADS) SYNTH_BLACKBOX='$(SYNTH_BLACKBOX_$(1))' \
+	    $$(EQUIV_RUN) $(1) synth build/$(1)/synth/netlist.v build/$(1)/equiv/synth
+	touch $$@
+endef
+
+# $(call equivalence_layout,DESIGN,STAGE)
+define equivalence_layout
+build/$(1)/$(2).v: build/$(1)/$(2).odb $(NETLIST_FROM_DB_FILES)
+	DB=build/$(1)/$(2).odb NETLIST=$$@ $$(NETLIST_FROM_DB) > build/$(1)/logs/$(2).netlist.log 2>&1 \
+	    || { tail -20 build/$(1)/logs/$(2).netlist.log; exit 1; }
+
+$(call stamp,equiv-$(2)-$(1),$(call EQUIV_INPUTS,$(1)) build/$(1)/$(2).v,'$$(EQUIV_VERSION)' $(THREADS))
+
+build/$(1)/equiv/$(2)/PASS: $(STAMPS)/equiv-$(2)-$(1).sha
+	rm -f $$@
+	DESIGN=$(1) TECH_DIR=$(TECH_DIR) THREADS=$(THREADS) SYNTH_BLACKBOX='$(SYNTH_BLACKBOX_$(1))' \
+	    $$(EQUIV_RUN) $(1) layout build/$(1)/$(2).v build/$(1)/equiv/$(2)
+	touch $$@
+endef
+
+$(eval $(call equivalence_synth,$(PE)))
+$(eval $(call equivalence_synth,$(TOP)))
+$(eval $(call equivalence_layout,$(PE),detail_place))
+$(eval $(call equivalence_layout,$(PE),final))
+$(eval $(call equivalence_layout,$(TOP),final))
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+SIGNOFF_OUT := build/signoff
+
+# Every step runs even when an earlier one fails, and ci fails if any did.
+ci:
+	$(MAKE) -k design-files ci-function-pe ci-function-top equiv-pe-placed \
+	    ci-early-pe ci-early-top ci-floorplan
+
+ci-function-pe ci-function-top: ci-function-%:
+	signoff run signoff/$(LEVEL_$*).toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-$(LEVEL_$*)
+
+LEVEL_pe  := $(PE)
+LEVEL_top := $(TOP)
+
+ci-early-pe: build/$(PE)/$(CI_STAGE).odb
+	signoff run signoff/$(PE).toml --early build/$(PE)/$(CI_STAGE).def --out $(SIGNOFF_OUT)/$(PE).early
+
+# The partition's views from the same placement let the top's early run
+# judge the paths across its pins.
+ci-early-top: build/$(TOP)/synth/netlist.v
+	$(MAKE) abstract-pe PE_ABSTRACT_FROM=$(CI_STAGE)
+	signoff run signoff/$(TOP).toml --early build/$(TOP)/synth/netlist.v --out $(SIGNOFF_OUT)/$(TOP).early
+
+ci-floorplan: build/$(PE)/$(CI_STAGE).odb
+	python3 flow/check_floorplan.py $(PE) --build build/$(PE) --stage $(CI_STAGE) --tech $(TECH_DIR)
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# Every level to GDS, then the full sign-off, partition first
+signoff: build/$(PE)/final.odb build/$(PE)/equiv/final/PASS $(PE_VIEWS) \
+         build/$(TOP)/final.odb build/$(TOP)/equiv/final/PASS
+	scripts/check_withdrawn.sh
+	signoff run signoff/$(PE).toml
+	signoff run signoff/$(TOP).toml
+
+# ---------------------------------------------------------------------------
+# Clean
+# ---------------------------------------------------------------------------
+
+clean:
+	rm -rf $(TECH_DIR) $(STAMPS) build/$(PE) build/$(TOP) $(SIGNOFF_OUT)

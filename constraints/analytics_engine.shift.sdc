@@ -1,0 +1,93 @@
+# ===========================================================================
+# analytics_engine.shift.sdc : engine top, scan shift mode
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+
+# The tester drives both clocks at 200 MHz in phase, and no chain mixes them.
+create_clock -name clk      -period 5000 [get_ports clk]
+create_clock -name ctrl_clk -period 5000 [get_ports ctrl_clk]
+
+set_clock_uncertainty -setup 30 [get_clocks {clk ctrl_clk}]
+set_clock_uncertainty -hold   8 [get_clocks {clk ctrl_clk}]
+
+# ---------------------------------------------------------------------------
+# On-chip variation
+# ---------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The register files have a typical view only, used at every corner
+set typical_only [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late  1.10 -cell_delay $typical_only
+
+# ---------------------------------------------------------------------------
+# Mode
+# ---------------------------------------------------------------------------
+
+# scan_en stays high through shift, which also holds every clock gate open
+# through its test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# ---------------------------------------------------------------------------
+# Port drive and load
+# ---------------------------------------------------------------------------
+
+set buffer_port_inputs  [get_ports {m_axi_* rst_n} -filter "direction == input"]
+set buffer_port_outputs [get_ports m_axi_* -filter "direction == output"]
+set control_inputs      [get_ports {s_axil_* ctrl_rst_n} -filter "direction == input"]
+set control_outputs     [get_ports {s_axil_* irq} -filter "direction == output"]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core    [at_mean_arrival clk]
+set control [at_mean_arrival ctrl_clk]
+
+# ---------------------------------------------------------------------------
+# clk: buffer port, south edge
+# ---------------------------------------------------------------------------
+
+set_input_delay  {*}$core -max 1000 $buffer_port_inputs
+set_input_delay  {*}$core -min    0 $buffer_port_inputs
+set_output_delay {*}$core -max 1000 $buffer_port_outputs
+set_output_delay {*}$core -min    0 $buffer_port_outputs
+
+# ---------------------------------------------------------------------------
+# ctrl_clk: control port and interrupt, west edge
+# ---------------------------------------------------------------------------
+
+set_input_delay  {*}$control -max 1000 $control_inputs
+set_input_delay  {*}$control -min    0 $control_inputs
+set_output_delay {*}$control -max 1000 $control_outputs
+set_output_delay {*}$control -min    0 $control_outputs
+
+# ---------------------------------------------------------------------------
+# Scan, west edge
+# ---------------------------------------------------------------------------
+
+# Chains 0 to 34 run on clk and chain 35 on ctrl_clk; scan_en reaches both.
+set control_scan_inputs  [get_ports {scan_in[35]}]
+set control_scan_outputs [get_ports {scan_out[35]}]
+set core_scan_inputs     [delete_from_list [get_ports scan_in*] $control_scan_inputs]
+set core_scan_outputs    [delete_from_list [get_ports scan_out*] $control_scan_outputs]
+
+set_input_delay  {*}$core    -max 1000 [get_ports scan_en]
+set_input_delay  {*}$core    -min    0 [get_ports scan_en]
+set_input_delay  {*}$control -max 1000 [get_ports scan_en] -add_delay
+set_input_delay  {*}$control -min    0 [get_ports scan_en] -add_delay
+set_input_delay  {*}$core    -max 1000 $core_scan_inputs
+set_input_delay  {*}$core    -min    0 $core_scan_inputs
+set_input_delay  {*}$control -max 1000 $control_scan_inputs
+set_input_delay  {*}$control -min    0 $control_scan_inputs
+set_output_delay {*}$core    -max 1000 $core_scan_outputs
+set_output_delay {*}$core    -min    0 $core_scan_outputs
+set_output_delay {*}$control -max 1000 $control_scan_outputs
+set_output_delay {*}$control -min    0 $control_scan_outputs
