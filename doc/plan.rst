@@ -538,8 +538,7 @@ Placed utilization              57.9% (scan flops, taps, port buffers and
 Every memory of the kit has all its signal pins on the west edge of its
 unflipped outline, on M4. A memory whose pins must face east is mirrored
 about its vertical axis (``MY``). The staging banks are taken west to east
-in the order of their instance names, so that slice 0 holds the lowest
-64 bits.
+in the order of their instance names.
 
 The memory places of the first netlist are listed below. Positions are the
 lower-left corners in the partition's coordinates.
@@ -576,8 +575,8 @@ The staging read goes into its register in the same cycle as the macro's
 output. Of the 1,000 ps period, 30 ps of uncertainty, 40 ps of setup and
 240 ps of clock-to-output (218 ps with the 10% derate of a typical-only
 view) leave 690 ps for the wire. In the placed partition each slice's read
-register stands beside its slice, and the latest read arrives at 261 ps,
-667 ps ahead of its setup at SS with ideal clocks. The memories' clocks,
+register stands beside its slice, and the latest read arrives at 249 ps,
+680 ps ahead of its setup at SS with ideal clocks. The memories' clocks,
 taken about 50 ps early at the clock tree, come out of that margin.
 
 8.3 Partition pins
@@ -630,6 +629,12 @@ lie on the west edge below the partition row, from 2.16 to 140.40 um. The
 control registers and queues are placed at the west end, next to their
 pins.
 
+Every net into the partitions' pins crosses the band of the strip just
+below them, so the top's global placement weighs congestion. Without that,
+11% of the top's area asked for more tracks than detailed routing can
+fill, up to 156% at the partitions' pin edges. With it the share is 7%, up
+to 120%, and global routing ends without overflow.
+
 8.5 Layers and scan order
 -------------------------
 
@@ -655,7 +660,9 @@ stage inverts in shift. A flop at an odd position from ``scan_in`` holds the
 inverse of the bit shifted in, and a chain of odd length ends on an
 inverter, so that ``scan_out`` repeats ``scan_in`` as many cycles later as
 the chain is long. The chain list, with each flop's position and
-inversion, is written to ``build/<level>/scan_chains.txt``.
+inversion, is written to ``build/<level>/scan_chains.txt``. The scan swap
+also joins the test enable of every clock gate to ``scan_en``, the gates
+that synthesis inferred included, so that shift reaches every flop.
 
 9. Power grid
 =============
@@ -712,31 +719,33 @@ widest pitch that fits. Each memory draws its 3 mW through M5 straps at
 half the core pitch, which keeps its drop near that of the logic.
 
 The grid of the placed partition was analysed with the placed power
-estimate (default switching activity, 2.7 mW of cells) and 3 mW for every
-memory. The worst drop is 4.0 mV on VDD (0.58%) and 4.6 mV on VSS (0.65%).
-It lies at the staging memories (3.7 mV) and at clock gates that still
-drive whole clock nets before the tree is built. 99.9% of the cells see
-under 1.9 mV. These figures are estimates, because the activity is a default
+estimate (default switching activity, 2.6 mW of cells) and 3 mW for every
+memory. The worst drop is 3.8 mV on VDD (0.54%) and 4.3 mV on VSS (0.62%).
+It lies at clock gates that still drive whole clock nets before the tree
+is built and at the staging memories (3.7 mV). 99.9% of the cells see
+under 2.3 mV. These figures are estimates, because the activity is a default
 and the memories' power is the assumed 3 mW.
 
 9.3 Top grid
 ------------
 
-The top's grid is listed below. In the strip it repeats the partition's
-grid. Its M6 straps are placed on the partitions' M6 pitch, and the M8
-straps run midway between them, so that the via stacks from M9 down to M6
-clear every M8 strap.
+The top's grid is listed below. Its M6 straps keep the partitions' M6
+pitch, so every M8 pair runs in the gap between two M6 pairs and the via
+stacks from M9 down to M6 clear every M8 strap. Offsets of horizontal
+straps count from the partitions' lowest VDD strap.
 
-================  ==============================  ==========  ==========
-Layer             Use                             Width (um)  Pitch (um)
-================  ==============================  ==========  ==========
-M1, M2            rails on every row edge         0.018       0.54
-M5                vertical straps in the strip    0.120       10.80
-M6                horizontal straps in the strip  0.288       10.80
-M8                horizontal straps in the strip  1.600       21.60
-M9                vertical straps over the whole  1.600       21.60
+================  ==============================  ==========  ==========  ==========
+Layer             Use                             Width (um)  Pitch (um)  Offset (um)
+================  ==============================  ==========  ==========  ==========
+M1, M2            rails on every row edge         0.018       0.54        rows
+M5                vertical straps in the strip    0.120       10.80       1.08
+M5 over register  straps on the M4 supply bars    0.120       2.70        0.54 from
+files                                                                     the macro
+M6                horizontal straps in the strip  0.288       5.40        0
+M8                horizontal straps in the strip  1.000       10.80       1.892
+M9                vertical straps over the whole  1.600       10.80       5.40
                   die, supply pins
-================  ==============================  ==========  ==========
+================  ==============================  ==========  ==========  ==========
 
 Via stacks join M9 to M6 at every crossing of one net, in the strip and
 over the partitions, where they land on the partitions' M6 pins with
@@ -746,15 +755,24 @@ arrays above M6 break the cut spacing rules. The platform gives M8 and M9
 no resistance, so the flow sets them to 8.4e-3 and 8.9e-3 kohm/um for its
 timing and drop analyses.
 
-At the design point the engine draws about 0.30 A: four partitions at
-30 mW of cells and 15 mW of memories, the top's cells and 24 mW for the
-eight register files. Fed over its M9 straps, the top's own drop lies in
-the via stacks and stays under 1 mV. Fed from bumps at a pitch B, the M9
-straps (0.25 ohm/um at 0.4 ohm a square) carry 46 uA/um between feeds, a
-drop of about 3.6 mV (0.5%) at B = 50 um and 14 mV (2.0%) at B = 100 um,
-before M8 shares the current. The mesh therefore holds the top's share for
-feed points up to 100 um apart. The top's grid has not yet been analysed
-with its netlist.
+The strip is denser than the partition, because the top holds 34,380
+cells and 15,426 flops, against the 14,000 cells of the estimate, and each
+register file draws its 3 mW from 8.36 um of width. The first grid, with
+M6 at 10.8 um, M8 and M9 at 21.6 um and register-file straps at 5.4 um,
+dropped 3.0% in the placed top. Halving the M8 and M9 pitch gave 2.1%,
+register-file straps at 2.7 um gave 2.5% on their own, and M6 at 5.4 um
+with them gave the grid above.
+
+The placed top was analysed with 45 mW for every partition (30 mW of
+cells and 15 mW of memories at the design point), 3 mW for every register
+file and the placed power estimate of the top's own cells (default
+switching activity), 241 mW in all. Fed over its M9 pins, the worst drop
+is 13.7 mV on VDD (1.95%) and 14.4 mV on VSS (2.06%). It lies among the
+distribution buffers in the register files' pin channels, and 99% of the
+cells see under 6.3 mV. VSS stands 0.06 points over the top's share at this
+estimate. The figures are estimates, for the same reasons as the
+partition's, and a feed from the controller's bumps rather than over every
+M9 strap adds the lateral drop of M9 between bumps.
 
 10. Implementation flow
 =======================

@@ -1,0 +1,175 @@
+# ===========================================================================
+# floorplan.tcl : outline, macro, pin and tap placement
+# ===========================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_libraries
+read_verilog $build_dir/synth/netlist.v
+link_design $design
+read_constraints
+check_constraints floorplan
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+puts [format "outline: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+
+if {$level eq "partition"} {
+    # Near square at the starting utilization
+    set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
+    set core_height [snap [expr {sqrt($core_area * $core_aspect)}] $macro_grid_y]
+    set core_width  [snap [expr {$core_area / $core_height}] $macro_grid_x]
+} else {
+    # Blocks in one row under the north edge, twice as wide as tall
+    set block [lindex $block_masters 0]
+    set block_master [[ord::get_db] findMaster $block]
+    set block_width  [microns [$block_master getWidth]]
+    set block_height [microns [$block_master getHeight]]
+    set blocks [llength [macros_of $block]]
+    set core_width  [snap [expr {$blocks * $block_width + ($blocks - 1) * $block_channel}] \
+                         $macro_grid_x]
+    set core_height [snap [expr {($core_width + 2 * $core_margin) / $die_aspect \
+                                 - 2 * $core_margin}] $macro_grid_y]
+}
+
+set die_width  [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin \
+                     [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
+    -site      asap7sc7p5t
+source $platform_dir/make_tracks.tcl
+
+set core_llx $core_margin
+set core_lly $core_margin
+set core_urx [expr {$core_margin + $core_width}]
+set core_ury [expr {$core_margin + $core_height}]
+puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+          $core_width $core_height $die_width $die_height \
+          [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+# Pins of every memory are on its west edge in R0, so MY faces them east.
+proc place_fixed {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] \
+        -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+if {$level eq "partition"} {
+    # Staging banks flush with the north edge: bank 0 and 1 face each other
+    # over the west channel, bank 2 and 3 over the east one.
+    set banks [macros_of $staging_master]
+    if {[llength $banks] != 4} {
+        error "expected 4 $staging_master, found [llength $banks]"
+    }
+    set bank_master  [[lindex $banks 0] getMaster]
+    set bank_width   [microns [$bank_master getWidth]]
+    set bank_height  [microns [$bank_master getHeight]]
+    set bank_y       [expr {$core_ury - $bank_height}]
+    set west_pair_x  $core_llx
+    set east_pair_x  [expr {$core_urx - 2 * $bank_width - $staging_channel}]
+
+    place_fixed [lindex $banks 0] $west_pair_x $bank_y MY
+    place_fixed [lindex $banks 1] [expr {$west_pair_x + $bank_width + $staging_channel}] $bank_y R0
+    place_fixed [lindex $banks 2] $east_pair_x $bank_y MY
+    place_fixed [lindex $banks 3] [expr {$east_pair_x + $bank_width + $staging_channel}] $bank_y R0
+
+    # Run-head buffer on the west edge, centred in the height left below
+    # the staging banks, so that both gaps hold rows with taps.
+    set run_head [macros_of $run_head_master]
+    if {[llength $run_head] != 1} {
+        error "expected 1 $run_head_master, found [llength $run_head]"
+    }
+    set run_head [lindex $run_head 0]
+    set run_head_height [microns [[$run_head getMaster] getHeight]]
+    set run_head_gap [snap_down [expr {($bank_y - $core_lly - $run_head_height) / 2}] $macro_grid_y]
+    place_fixed $run_head $core_llx [expr {$core_lly + $run_head_gap}] MY
+} else {
+    # Blocks in one row, the first at the west, all in R0
+    set block_y [expr {$core_ury - $block_height}]
+    set x $core_llx
+    foreach inst [macros_of $block] {
+        place_fixed $inst $x $block_y R0
+        set x [expr {$x + $block_width + $block_channel}]
+    }
+
+    # Read buffer in mirrored pairs at the centre of the strip, each pair
+    # sharing one pin channel
+    set files [macros_of $read_buffer_master]
+    set file_master [[lindex $files 0] getMaster]
+    set file_width  [microns [$file_master getWidth]]
+    set file_height [microns [$file_master getHeight]]
+    set pair_width  [expr {2 * $file_width + $read_buffer_channel}]
+    set pairs       [expr {[llength $files] / 2}]
+    set row_width   [expr {$pairs * $pair_width + ($pairs - 1) * $read_buffer_pair_space}]
+    set x [snap [expr {($core_llx + $core_urx - $row_width) / 2}] $macro_grid_x]
+    set file_y [snap [expr {($core_lly + $block_y - $file_height) / 2}] $macro_grid_y]
+    foreach {west east} $files {
+        place_fixed $west $x $file_y MY
+        place_fixed $east [expr {$x + $file_width + $read_buffer_channel}] $file_y R0
+        set x [expr {$x + $pair_width + $read_buffer_pair_space}]
+    }
+}
+check_macros
+
+# ---------------------------------------------------------------------------
+# Rows and taps
+# ---------------------------------------------------------------------------
+
+tapcell \
+    -distance       $tap_distance \
+    -tapcell_master $tap_cell \
+    -endcap_master  $tap_cell \
+    -halo_width_x   $macro_halo \
+    -halo_width_y   $macro_halo
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+if {$level eq "partition"} {
+    set pin_begin [expr {$die_width * (1 - $pin_edge_share) / 2}]
+    set pin_end   [expr {$die_width - $pin_begin}]
+    set_io_pin_constraint -pin_names [get_ports *] -region $pin_edge:$pin_begin-$pin_end
+} else {
+    foreach {edge share patterns} $pin_groups {
+        set ports {}
+        foreach pattern $patterns {
+            lappend ports {*}[get_ports $pattern]
+        }
+        switch $edge {
+            bottom {
+                set begin [expr {$die_width * (1 - $share) / 2}]
+                set end   [expr {$die_width - $begin}]
+            }
+            left {
+                set begin $core_lly
+                set end   [expr {$core_lly + $share * ($block_y - $core_lly)}]
+            }
+        }
+        set_io_pin_constraint -pin_names $ports -region $edge:$begin-$end
+    }
+}
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+
+connect_supplies
+check_supplies
+save_stage floorplan

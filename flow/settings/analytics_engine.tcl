@@ -1,0 +1,130 @@
+# ===========================================================================
+# analytics_engine.tcl : layout settings of the top level
+# ===========================================================================
+
+set level top
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+
+set macro_masters {fakeregfile_128x64}
+set block_masters {analytics_pe}
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFASRHQN* DHLx* DLLx*}
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Die width over height
+set die_aspect       2.0
+set core_margin      2.16
+set macro_grid_y     2.16
+set macro_grid_x     0.054
+
+# Blocks in one row under the north edge
+set block_channel    10.0
+set block_channel_ceiling 12.0
+
+# Read buffer in mirrored pairs at the centre of the strip; 2 x 210 pins
+# escape through each pair's channel
+set read_buffer_master     fakeregfile_128x64
+set read_buffer_channel    12.0
+set read_buffer_pair_space 10.0
+
+set pin_channel_floor 8.0
+set macro_halo       1.08
+
+set tap_cell         TAPCELL_ASAP7_75t_R
+set tap_distance     25
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+#                    edge    share  ports
+set pin_groups {
+                     bottom  0.50   {m_axi_* clk rst_n}
+                     left    1.00   {s_axil_* irq ctrl_clk ctrl_rst_n scan_*}
+}
+set pin_hor_layers   {M4}
+set pin_ver_layers   {M3 M5}
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+set supply_pin_layer M9
+set rail_width       0.018
+
+# Offsets are to the strap's centre. Horizontal straps count from the
+# blocks' lowest VDD strap, so that M6 keeps the blocks' pitch and each M8
+# pair runs in the gap between two M6 pairs, clear of every via stack.
+#                    layer  width  spacing  pitch  offset  from
+set grid_straps {
+                     {M5    0.120  0.072    10.80  1.080   core}
+                     {M6    0.288  0.096     5.40  0.000   blocks}
+                     {M8    1.000  1.000    10.80  1.892   blocks}
+                     {M9    1.600  3.800    10.80  5.400   core}
+}
+
+#                    lower  upper  cut pitch
+set grid_connects {
+                     {M1    M2     -}
+                     {M2    M5     -}
+                     {M5    M6     -}
+                     {M6    M9     0.114}
+                     {M8    M9     0.114}
+}
+
+# Each register file draws its 3 mW from 8.36 um of width
+set macro_strap      {M5    0.120  0.072     2.70  0.540}
+
+# Block supply pins on M6, reached from M9 through landings on M7 and M8
+set block_supply_layer M6
+set block_connects {
+                     {M6    M9     0.114}
+}
+
+# The platform gives M8 and M9 no resistance; values of the extraction rules
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+set scan_map {
+    DFFHQNx1_ASAP7_75t_ SDFHx1_ASAP7_75t_
+    DFFHQNx2_ASAP7_75t_ SDFHx2_ASAP7_75t_
+    DFFHQNx3_ASAP7_75t_ SDFHx3_ASAP7_75t_
+    DFFHQx4_ASAP7_75t_  SDFHx4_ASAP7_75t_
+    DFFLQNx1_ASAP7_75t_ SDFLx1_ASAP7_75t_
+    DFFLQNx2_ASAP7_75t_ SDFLx2_ASAP7_75t_
+    DFFLQNx3_ASAP7_75t_ SDFLx3_ASAP7_75t_
+    DFFLQx4_ASAP7_75t_  SDFLx4_ASAP7_75t_
+}
+set scan_inverter    INVx2_ASAP7_75t_R
+set scan_buffer      BUFx2_ASAP7_75t_R
+set scan_enable_port scan_en
+
+# Chains 0 to 31 run through the blocks
+set scan_chains {
+    clk      {32 33 34}
+    ctrl_clk {35}
+}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set place_density    0.60
+set port_buffer      BUFx2_ASAP7_75t_R
+
+# Every net into the partitions' pins crosses the strip below them, which
+# routes only when placement weighs congestion
+set place_routability_driven 1
+
+set placed_slack_floor -50

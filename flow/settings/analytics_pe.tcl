@@ -1,0 +1,121 @@
+# ===========================================================================
+# analytics_pe.tcl : layout settings of the processing element
+# ===========================================================================
+
+set level partition
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+
+set macro_masters {fakeram_256x64 fakeram7_64x256}
+set block_masters {}
+
+# Tiny cells crowd the pins, as in synthesis; clock gates stay as built
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFASRHQN* DHLx* DLLx*}
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Core from the netlist: cells and macros over the core, height over width
+set core_utilization 0.53
+set core_aspect      1.0
+
+# Core edge to die edge; 2.16 um is 8 rows and 45 M4 tracks, so macros
+# flush with the core stay on the M4 pin grid
+set core_margin      2.16
+
+# Macro y on a multiple of the rows and of the 0.048 um M4 pitch
+set macro_grid_y     2.16
+set macro_grid_x     0.054
+
+# Staging banks along the north edge, two mirrored pairs
+set staging_master   fakeram_256x64
+set staging_channel  10.0
+
+# Run-head buffer on the west edge, pins east
+set run_head_master  fakeram7_64x256
+
+# Least free channel in front of a macro's pin edge
+set pin_channel_floor 8.0
+
+# Keep-out around every macro: no rows, so no cells
+set macro_halo       1.08
+
+set tap_cell         TAPCELL_ASAP7_75t_R
+set tap_distance     25
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+# Every port on the south edge, in the middle 80%
+set pin_edge         bottom
+set pin_edge_share   0.80
+set pin_hor_layers   {M4}
+set pin_ver_layers   {M3 M5}
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+set supply_pin_layer M6
+set rail_width       0.018
+
+# Offsets are to the strap's centre, from the core edge
+#                    layer  width  spacing  pitch  offset  from
+set grid_straps {
+                     {M5    0.120  0.072    10.80  1.080   core}
+                     {M6    0.288  0.096    10.80  1.080   core}
+}
+
+#                    lower  upper  cut pitch
+set grid_connects {
+                     {M1    M2     -}
+                     {M2    M5     -}
+                     {M5    M6     -}
+}
+
+set block_connects {}
+set upper_layer_resistance {}
+
+# Denser M5 over the memories, for their 3 mW each
+set macro_strap      {M5    0.120  0.072     5.40  0.540}
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+# Plain flop to scan flop; every scan flop has only QN
+set scan_map {
+    DFFHQNx1_ASAP7_75t_ SDFHx1_ASAP7_75t_
+    DFFHQNx2_ASAP7_75t_ SDFHx2_ASAP7_75t_
+    DFFHQNx3_ASAP7_75t_ SDFHx3_ASAP7_75t_
+    DFFHQx4_ASAP7_75t_  SDFHx4_ASAP7_75t_
+    DFFLQNx1_ASAP7_75t_ SDFLx1_ASAP7_75t_
+    DFFLQNx2_ASAP7_75t_ SDFLx2_ASAP7_75t_
+    DFFLQNx3_ASAP7_75t_ SDFLx3_ASAP7_75t_
+    DFFLQx4_ASAP7_75t_  SDFLx4_ASAP7_75t_
+}
+set scan_inverter    INVx2_ASAP7_75t_R
+set scan_buffer      BUFx2_ASAP7_75t_R
+set scan_enable_port scan_en
+
+# Clock port and the scan_in / scan_out bits of its chains
+set scan_chains {
+    clk {0 1 2 3 4 5 6 7}
+}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set signal_layers    M2-M6
+set clock_layers     M4-M6
+set place_density    0.60
+set place_routability_driven 0
+set port_buffer      BUFx2_ASAP7_75t_R
+
+# Placed timing must lie within this of the period, in ps
+set placed_slack_floor -50
