@@ -59,7 +59,9 @@ Opcode  Name    Unit          Function
 
 ``QUERY_ENTRIES`` is the PE's sizing parameter. It was planned at 8 and may
 lie between 4 and 12. It is set after the first synthesis to bring the PE
-nearest 25,000 cells; Section 11 records the value.
+nearest 25,000 cells. The first synthesis of the PE gave 21,872 cells at 8
+entries, 24,583 at 11 and 25,545 at 12, so ``QUERY_ENTRIES`` is 11. The top
+reports it in ``CONFIG`` and checks ``qcount`` against it.
 
 COUNT loads its query keys into a table of flops, then compares every input
 record's key with every table entry in one cycle and increments the hit

@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module analytics_pe #(
-  parameter int QUERY_ENTRIES = 8
+  parameter int QUERY_ENTRIES = 11
 ) (
   input  logic         clk,
   input  logic         rst_n,
