@@ -1,0 +1,168 @@
+// ===========================================================================
+// read_engine.sv : PE read request FIFOs and AR issue
+// ===========================================================================
+
+module read_engine (
+  input  logic              clk,
+  input  logic              core_rst_n,
+  input  logic              scan_en,
+
+  // PE read request ports
+  input  logic [3:0]        rdreq_valid,
+  input  logic [3:0][33:0]  rdreq_addr,
+  input  logic [3:0][4:0]   rdreq_beats,
+  input  logic [3:0][1:0]   rdreq_run,
+  output logic [3:0]        rdreq_credit,
+
+  // read buffer room
+  input  logic [3:0][5:0]   room,
+  input  logic [3:0]        table_full,
+  output logic              allocate,
+  output logic [1:0]        allocate_pe,
+  output logic [1:0]        allocate_run,
+  output logic [4:0]        allocate_beats,
+
+  // AR channel
+  output logic              ar_valid,
+  output logic [3:0]        ar_id,
+  output logic [33:0]       ar_beat_addr,
+  output logic [3:0]        ar_len,
+  input  logic              ar_ready
+);
+
+  logic [3:0][33:0] head_addr;
+  logic [3:0][4:0]  head_beats;
+  logic [3:0][1:0]  head_run;
+  logic [3:0]       nonempty;
+  logic [3:0]       second_half;
+  logic [3:0]       crosses;
+  logic [3:0][6:0]  first_beats;
+  logic [3:0]       eligible;
+  logic [3:0]       grant;
+  logic [1:0]       grant_pe;
+  logic [1:0]       last_pe;
+  logic             issue;
+  logic [3:0]       pop;
+
+  // per-PE request FIFO of four entries, written straight from the port
+  for (genvar p = 0; p < 4; p++) begin : g_fifo
+    logic [1:0]  write_index;
+    logic [1:0]  read_index;
+    logic [2:0]  level;
+    logic [40:0] entry [4];
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        write_index <= '0;
+        read_index  <= '0;
+        level       <= '0;
+      end else begin
+        if (rdreq_valid[p]) begin
+          write_index <= write_index + 2'd1;
+        end
+        if (pop[p]) begin
+          read_index <= read_index + 2'd1;
+        end
+        level <= level + {2'b00, rdreq_valid[p]} - {2'b00, pop[p]};
+      end
+    end
+
+    for (genvar i = 0; i < 4; i++) begin : g_entry
+      logic entry_clk;
+
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      ((rdreq_valid[p] && write_index == i) || !core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      logic [40:0] stored;
+
+      always_ff @(posedge entry_clk) begin
+        stored <= {rdreq_run[p], rdreq_beats[p], rdreq_addr[p]};
+      end
+
+      assign entry[i] = stored;
+    end
+
+    assign nonempty[p]   = level != 3'd0;
+    assign head_addr[p]  = entry[read_index][33:0];
+    assign head_beats[p] = entry[read_index][38:34];
+    assign head_run[p]   = entry[read_index][40:39];
+
+    // a burst that passes a 4 KB boundary goes out as two ARs
+    assign first_beats[p] = 7'd64 - {1'b0, head_addr[p][5:0]};
+    assign crosses[p]     = {2'b00, head_beats[p]} > first_beats[p];
+
+    // the whole burst is allocated with its first AR
+    assign eligible[p] = nonempty[p] &&
+                         (second_half[p] || (!table_full[p] && room[p] >= {1'b0, head_beats[p]}));
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        second_half[p]  <= 1'b0;
+        rdreq_credit[p] <= 1'b0;
+      end else begin
+        if (grant[p] && issue) begin
+          second_half[p] <= !second_half[p] && crosses[p];
+        end
+        rdreq_credit[p] <= pop[p];
+      end
+    end
+
+    assign pop[p] = grant[p] && issue && (second_half[p] || !crosses[p]);
+  end
+
+  // round-robin from the PE after the last one served
+  always_comb begin
+    grant    = '0;
+    grant_pe = 2'd0;
+    for (int step = 4; step >= 1; step--) begin
+      if (eligible[2'(last_pe + 2'(step))]) begin
+        grant    = '0;
+        grant[2'(last_pe + 2'(step))] = 1'b1;
+        grant_pe = 2'(last_pe + 2'(step));
+      end
+    end
+  end
+
+  assign issue = (|eligible) && (!ar_valid || ar_ready);
+
+  assign allocate       = issue && !second_half[grant_pe];
+  assign allocate_pe    = grant_pe;
+  assign allocate_run   = head_run[grant_pe];
+  assign allocate_beats = head_beats[grant_pe];
+
+  // AR register
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      ar_valid <= 1'b0;
+      last_pe  <= 2'd3;
+    end else begin
+      if (issue) begin
+        ar_valid <= 1'b1;
+        last_pe  <= grant_pe;
+      end else if (ar_ready) begin
+        ar_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      ar_id <= {grant_pe, head_run[grant_pe]};
+      if (second_half[grant_pe]) begin
+        ar_beat_addr <= {head_addr[grant_pe][33:6] + 28'd1, 6'd0};
+        ar_len       <= 4'(head_beats[grant_pe] - 5'(first_beats[grant_pe]) - 5'd1);
+      end else if (crosses[grant_pe]) begin
+        ar_beat_addr <= head_addr[grant_pe];
+        ar_len       <= 4'(first_beats[grant_pe] - 7'd1);
+      end else begin
+        ar_beat_addr <= head_addr[grant_pe];
+        ar_len       <= 4'(head_beats[grant_pe] - 5'd1);
+      end
+    end
+  end
+
+endmodule
