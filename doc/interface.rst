@@ -121,7 +121,8 @@ tag       8       the descriptor's tag
 pe        2       the PE that ran the task (0 for DESC_ERROR)
 status    3       0 OK, 1 DESC_ERROR, 2 READ_ERROR, 3 WRITE_ERROR,
                   4 CORE_RESET
-count     32      number of result records written
+count     32      number of result records written; 0 for
+                  DESC_ERROR and CORE_RESET
 cycles    32      ``clk`` cycles from dispatch to completion (Section 5
                   of the plan); 0 for DESC_ERROR and CORE_RESET
 ========  ======  ======================================================
@@ -252,8 +253,8 @@ The engine follows these rules, which a checker on the port can hold it to:
 
 * no read burst and no write crosses a 4 KB boundary;
 * the beats of one read burst carry consecutive addresses from ARADDR;
-* an AW and its W may be sent in either order; the engine sends each
-  write's AW no later than its W;
+* the engine offers each write's AW and W in the same cycle, and either
+  may be accepted first;
 * the memory may return read data of different IDs in any order and
   interleaved, and B responses of different IDs in any order;
 * RRESP and BRESP values SLVERR (2) and DECERR (3) are errors; EXOKAY is

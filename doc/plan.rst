@@ -215,28 +215,34 @@ engine posts the completion. The completion reports it (``CPL_CYCLES``).
 For a task that runs alone, with a memory that accepts every AR and AW at
 once, returns the first beat of each read burst ``L`` cycles after its AR
 (then one beat a cycle), and answers each write ``Lb`` cycles after its W,
-the cycle count is given below. ``N`` is the run's record count, ``Q`` the
-query count and ``B(N) = ceil(N/2)`` the number of beats.
+the cycle count is given below for ``L`` up to ``L_max``. ``N`` is the
+run's record count (for MERGE the total of the four runs), ``Q`` the query
+count, ``R`` the result count and ``B(N) = ceil(N/2)`` the number of beats.
 
-=========  ===================================  ===================================
-Operation  Condition                            Cycle count
-=========  ===================================  ===================================
-COUNT      Q > 0 or N > 0                       ``C_cnt + L + 4*B(Q) + 2*N + 2*Q
-                                                + Lb``
-COUNT      Q = 0 and N = 0                      ``C_empty``
-SUM, MAX   N > 0                                ``C_agg + L + 2*N + Lb``
-SUM, MAX   N = 0                                ``C_empty``
-MERGE      output alternates run 0, 1, 2, 3     ``C_mrg + L + 2*N + Lb``
-           (equal run lengths of at least 7,
-           N their total)
-MERGE      all runs empty                       ``C_empty``
-=========  ===================================  ===================================
+=========  ==================================  ==========================================
+Operation  Condition                           Cycle count
+=========  ==================================  ==========================================
+COUNT      Q > 0                               ``C_cnt + L + 4*B(Q) + 2*N + 2*Q + Lb + D``
+COUNT      Q = 0, N > 0                        ``C_cnt + L + 2*N``
+COUNT      Q = 0, N = 0                        ``C_empty``
+SUM, MAX   N > 0                               ``C_agg + L + 2*N + Lb + D``
+SUM, MAX   N = 0                               ``C_empty``
+MERGE      output alternates run 0, 1, 2, 3    ``C_mrg - 12*(4 - min(4, B(n))) + L
+           (four runs of n records each)       + 2*N + Lb``
+MERGE      all runs empty                      ``C_empty``
+=========  ==================================  ==========================================
 
-The constants are the pipeline's fixed latencies (Section 5.1). For MERGE
-whose output comes from the runs unevenly, the cycle count depends on the
-data. It is at most ``C_mrg + L + 2*N + Lb + 8*L`` for ``L`` up to
-``L_max``, and once every region has filled, each further record of the
-dominant run adds exactly 2 cycles.
+``D`` is 2 when ``R`` is odd and 0 when it is even, because the write
+engine sends a lone last record only once the end marker behind it shows
+that no partner follows. A COUNT with no query keys writes nothing, so it
+does not wait for a write response. MERGE with short runs sends first
+bursts of fewer than 4 beats, which shortens its start.
+
+For MERGE whose output comes from the runs unevenly, the cycle count
+depends on the data. It is at most ``C_mrg + L + 2*N + Lb + D + 8*L``, and
+once the other runs' regions have filled, each further record of the
+dominant run adds exactly 2 cycles. Above ``L_max`` the PE waits for data
+and no cycle count is specified.
 
 5.1 Pipeline latencies
 ----------------------
@@ -250,10 +256,10 @@ to the completion less ``Lb``.
 ==========  =====  ====================================================
 Constant    Value  Made up of
 ==========  =====  ====================================================
-C_cnt       tbd    PE 12, top's read and write paths
-C_agg       tbd    PE 14, top's read and write paths
-C_mrg       tbd    PE 64, top's read and write paths
-C_empty     tbd    PE 6, top's write path
+C_cnt       21     PE 12, top's read path 6, top's write path 3
+C_agg       23     PE 14, top's read path 6, top's write path 3
+C_mrg       73     PE 64, top's read path 6, top's write path 3
+C_empty     9      PE 6, top's write path 3
 ==========  =====  ====================================================
 
 The PE's stages are listed below. A stage counts from the cycle in which
