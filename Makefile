@@ -33,8 +33,9 @@ CI_STAGE := detail_place
 PE_ABSTRACT_FROM := final
 
 .PHONY: all tech synth-pe synth-top place-pe place-top abstract-pe equiv-pe \
-        equiv-pe-placed equiv-top ci ci-function-pe ci-function-top ci-early-pe \
-        ci-early-top ci-floorplan signoff clean design-files FORCE
+        equiv-pe-placed equiv-top ci ci-flow ci-function-pe ci-function-top ci-early-pe \
+        ci-early-top ci-floorplan signoff clean design-files FORCE \
+        checks xcheck scan-shift-pe scan-shift-top vt-share gated-share withdrawn
 
 all: place-pe
 
@@ -127,11 +128,17 @@ PE_ABSTRACT := build/$(PE)/abstract/$(PE).lef build/$(PE)/abstract/$(PE).ss.lib
 BLOCK_VIEWS_$(PE)  :=
 BLOCK_VIEWS_$(TOP) := $(PE_ABSTRACT)
 
+# Scripts that a stage sources beside its own
+STAGE_FILES_cts   := flow/corners.tcl
+STAGE_FILES_route := flow/corners.tcl
+STAGE_FILES_eco   := flow/corners.tcl
+STAGE_FILES_final := flow/corners.tcl flow/stream_gds.py
+
 # $(call layout_stage,DESIGN,STAGE)
 define layout_stage
 $(call stamp,$(2)-$(1),$(call stage_input,$(1),$(2)) flow/$(2).tcl flow/common.tcl \
     flow/settings/$(1).tcl constraints/$(1).func.sdc $(TECH_DIR)/tech.tcl \
-    $(BLOCK_VIEWS_$(1)),'$$(PNR_VERSION)' $(THREADS))
+    $(BLOCK_VIEWS_$(1)) $(STAGE_FILES_$(2)),'$$(PNR_VERSION)' $(THREADS))
 
 build/$(1)/$(2).odb: $(STAMPS)/$(2)-$(1).sha
 	@mkdir -p build/$(1)/logs
@@ -224,12 +231,17 @@ $(eval $(call equivalence_layout,$(TOP),final))
 SIGNOFF_OUT := build/signoff
 
 # Every step runs even when an earlier one fails, and ci fails if any did.
+# The two function checks run beside the flow, so CI stays near 15 minutes.
+CI_CHECKS := lock,design,bench,mutants
+
 ci:
-	$(MAKE) -k design-files ci-function-pe ci-function-top equiv-pe-placed \
-	    ci-early-pe ci-early-top ci-floorplan
+	$(MAKE) -k -j3 design-files ci-function-pe ci-function-top ci-flow
+
+ci-flow:
+	$(MAKE) -k equiv-pe-placed ci-early-pe ci-early-top ci-floorplan
 
 ci-function-pe ci-function-top: ci-function-%:
-	signoff run signoff/$(LEVEL_$*).toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-$(LEVEL_$*)
+	signoff run signoff/$(LEVEL_$*).toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci-$(LEVEL_$*)
 
 LEVEL_pe  := $(PE)
 LEVEL_top := $(TOP)
@@ -245,6 +257,32 @@ ci-early-top: build/$(TOP)/synth/netlist.v
 
 ci-floorplan: build/$(PE)/$(CI_STAGE).odb
 	python3 flow/check_floorplan.py $(PE) --build build/$(PE) --stage $(CI_STAGE) --tech $(TECH_DIR)
+
+# ---------------------------------------------------------------------------
+# Project checks of the targets that sign-off does not measure
+# ---------------------------------------------------------------------------
+
+checks: xcheck scan-shift-pe vt-share gated-share withdrawn
+
+xcheck:
+	SIM_RUN='$(SIM_RUN)' tools/xcheck.sh
+
+scan-shift-pe: build/$(PE)/detail_place.odb
+	SIM_RUN='$(SIM_RUN)' python3 scripts/scan_shift.py $(PE)
+
+scan-shift-top: build/$(TOP)/detail_place.odb build/$(PE)/$(PE_ABSTRACT_FROM).odb $(PE_ABSTRACT)
+	SIM_RUN='$(SIM_RUN)' python3 scripts/scan_shift.py $(TOP) --block-stage $(PE_ABSTRACT_FROM)
+
+vt-share: build/$(PE)/synth/netlist.v build/$(PE)/detail_place.odb build/$(TOP)/synth/netlist.v
+	python3 scripts/check_vt.py build/$(PE)/synth/netlist.v build/$(PE)/detail_place.def \
+	    build/$(TOP)/synth/netlist.v
+
+gated-share: build/$(PE)/synth/netlist.v build/$(PE)/detail_place.odb build/$(TOP)/synth/netlist.v $(PE_ABSTRACT)
+	scripts/check_gating.sh $(PE)=build/$(PE)/synth/netlist.v $(PE)=build/$(PE)/detail_place.def \
+	    $(TOP)=build/$(TOP)/synth/netlist.v
+
+withdrawn:
+	scripts/check_withdrawn.sh
 
 # ---------------------------------------------------------------------------
 # Sign-off

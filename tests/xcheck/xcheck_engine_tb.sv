@@ -2,18 +2,6 @@
 // xcheck_engine_tb.sv : four-state reset check of the engine
 // ===========================================================================
 
-// Rule of the check: after rst_n has been held low for 16 clk cycles and
-// ctrl_rst_n for 8 ctrl_clk cycles, with every input at a known idle value,
-// every control output is 0 or 1 at each falling clk edge from then through
-// IDLE_CYCLES clk cycles after release. Every valid and ready output, irq and
-// scan_out are always checked. A bus that a valid qualifies may be unknown
-// only while its valid is low:
-//   s_axil_bresp                          by s_axil_bvalid
-//   s_axil_rdata, s_axil_rresp            by s_axil_rvalid
-//   m_axi_arid, m_axi_araddr, m_axi_arlen by m_axi_arvalid
-//   m_axi_awid, m_axi_awaddr              by m_axi_awvalid
-//   m_axi_wdata, m_axi_wstrb              by m_axi_wvalid
-
 module xcheck_engine_tb;
 
   timeunit 1ns;
@@ -125,6 +113,18 @@ module xcheck_engine_tb;
   // Checks
   // ---------------------------------------------------------------------------
 
+  // After rst_n has been held low for 16 clk cycles and ctrl_rst_n for 8
+  // ctrl_clk cycles, with every input at a known idle value, each control
+  // output must be 0 or 1 at every falling clk edge through IDLE_CYCLES
+  // cycles after release. Every valid and ready output, irq and scan_out
+  // are always checked. A bus that a valid qualifies may be unknown only
+  // while its valid is low:
+  //   s_axil_bresp                           by s_axil_bvalid
+  //   s_axil_rdata, s_axil_rresp             by s_axil_rvalid
+  //   m_axi_arid, m_axi_araddr, m_axi_arlen  by m_axi_arvalid
+  //   m_axi_awid, m_axi_awaddr               by m_axi_awvalid
+  //   m_axi_wdata, m_axi_wstrb               by m_axi_wvalid
+
   realtime first_unknown[string];
   int      samples = 0;
 
@@ -157,10 +157,10 @@ module xcheck_engine_tb;
     note("scan_out", $isunknown(scan_out));
 
     note("s_axil_bresp", s_axil_bvalid !== 1'b0 && $isunknown(s_axil_bresp));
-    note("s_axil_rdata", s_axil_rvalid !== 1'b0 && $isunknown({s_axil_rdata, s_axil_rresp}));
-    note("m_axi_araddr", m_axi_arvalid !== 1'b0 && $isunknown({m_axi_arid, m_axi_araddr, m_axi_arlen}));
-    note("m_axi_awaddr", m_axi_awvalid !== 1'b0 && $isunknown({m_axi_awid, m_axi_awaddr}));
-    note("m_axi_wdata", m_axi_wvalid !== 1'b0 && $isunknown({m_axi_wdata, m_axi_wstrb}));
+    note("s_axil_rdata/rresp", s_axil_rvalid !== 1'b0 && $isunknown({s_axil_rdata, s_axil_rresp}));
+    note("m_axi_arid/araddr/arlen", m_axi_arvalid !== 1'b0 && $isunknown({m_axi_arid, m_axi_araddr, m_axi_arlen}));
+    note("m_axi_awid/awaddr", m_axi_awvalid !== 1'b0 && $isunknown({m_axi_awid, m_axi_awaddr}));
+    note("m_axi_wdata/wstrb", m_axi_wvalid !== 1'b0 && $isunknown({m_axi_wdata, m_axi_wstrb}));
     samples++;
   endfunction
 
@@ -175,7 +175,7 @@ module xcheck_engine_tb;
       check_outputs();
     end
     if (first_unknown.size() == 0) begin
-      $display("XCHECK PASS analytics_engine: every control output known in %0d cycles from the end of reset", samples);
+      $display("XCHECK PASS analytics_engine: every control output known at all %0d samples from the end of reset", samples);
     end else begin
       $error("XCHECK FAIL analytics_engine: unknown:%s", unknown_list());
     end

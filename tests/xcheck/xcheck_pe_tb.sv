@@ -2,14 +2,6 @@
 // xcheck_pe_tb.sv : four-state reset check of the processing element
 // ===========================================================================
 
-// Rule of the check: after rst_n has been held low for 16 clk cycles, with
-// every input at a known idle value, every control output is 0 or 1 at each
-// falling clk edge from then through IDLE_CYCLES cycles after release. The
-// valids (task_ready, done_valid, rdreq_valid, wrreq_valid) and scan_out are
-// always checked. A bus that a valid qualifies (rdreq_* by rdreq_valid,
-// wrreq_last, wrreq_addr and wrreq_data by wrreq_valid) may be unknown only
-// while its valid is low.
-
 module xcheck_pe_tb;
 
   timeunit 1ns;
@@ -78,6 +70,14 @@ module xcheck_pe_tb;
   // Checks
   // ---------------------------------------------------------------------------
 
+  // After rst_n has been held low for 16 clk cycles, with every input at a
+  // known idle value, each control output must be 0 or 1 at every falling
+  // clk edge through IDLE_CYCLES cycles after release. task_ready,
+  // done_valid, rdreq_valid, wrreq_valid and scan_out are always checked. A
+  // bus that a valid qualifies may be unknown only while its valid is low:
+  //   rdreq_addr, rdreq_beats, rdreq_run     by rdreq_valid
+  //   wrreq_last, wrreq_addr, wrreq_data     by wrreq_valid
+
   realtime first_unknown[string];
   int      samples = 0;
 
@@ -101,11 +101,12 @@ module xcheck_pe_tb;
     note("rdreq_valid", $isunknown(rdreq_valid));
     note("wrreq_valid", $isunknown(wrreq_valid));
     note("scan_out", $isunknown(scan_out));
-    note("rdreq_addr", rdreq_valid !== 1'b0 && $isunknown({rdreq_addr, rdreq_beats, rdreq_run}));
-    note("wrreq_data", wrreq_valid !== 1'b0 && $isunknown({wrreq_last, wrreq_addr, wrreq_data}));
+    note("rdreq_addr/beats/run", rdreq_valid !== 1'b0 && $isunknown({rdreq_addr, rdreq_beats, rdreq_run}));
+    note("wrreq_last/addr/data", wrreq_valid !== 1'b0 && $isunknown({wrreq_last, wrreq_addr, wrreq_data}));
     samples++;
   endfunction
 
+  // rst_n ends after 16 rising edges of clk
   initial begin
     repeat (RESET_CYCLES) @(posedge clk);
     #0.2;
@@ -115,7 +116,7 @@ module xcheck_pe_tb;
       check_outputs();
     end
     if (first_unknown.size() == 0) begin
-      $display("XCHECK PASS analytics_pe: every control output known in %0d cycles from the end of reset", samples);
+      $display("XCHECK PASS analytics_pe: every control output known at all %0d samples from the end of reset", samples);
     end else begin
       $error("XCHECK FAIL analytics_pe: unknown:%s", unknown_list());
     end

@@ -1,0 +1,81 @@
+..  ===========================================================================
+..  integration.rst : notes for chip integration of the engine
+..  ===========================================================================
+
+===================================
+Analytics engine: integration notes
+===================================
+
+1. Hand-off
+===========
+
+The engine is delivered as one hard block, ``analytics_engine``, which
+contains four copies of the hardened partition ``analytics_pe``. The views
+are built by ``make`` from this repository and the installed ASAP7 kit.
+
+The hand-off views are listed below.
+
+===================  ================================================  ==================================
+View                 File                                              Made by
+===================  ================================================  ==================================
+GDS                  ``build/analytics_engine/final.gds``              ``make signoff``
+LEF abstract         ``build/analytics_engine/abstract/*.lef``         ``make signoff``
+Liberty, per corner  ``build/analytics_engine/abstract/*.lib``         ``make signoff``
+Netlist              ``build/analytics_engine/final.v``                ``make signoff``
+Parasitics           ``build/analytics_engine/final.<corner>.spef``    ``make signoff``
+Constraints          ``constraints/analytics_engine.func.sdc``,
+                     ``constraints/analytics_engine.shift.sdc``        in the repository
+Memory list          ``build/tech/memories.txt``                       ``make tech``
+===================  ================================================  ==================================
+
+The partition's own views (``build/analytics_pe/abstract/``) are the ones
+that the top was built and timed with. Each Liberty view is written in a
+session that loads one corner only.
+
+The memory list is rebuilt from the kit by ``scripts/tech_setup.tcl`` and
+leaves out ``fakeram_256x128``, which the memory release withdraws.
+``scripts/check_withdrawn.sh`` fails if any netlist, DEF or GDS under
+``build/`` instantiates it.
+
+2. Clocks and resets
+====================
+
+``clk`` (1.0 GHz) and ``ctrl_clk`` (500 MHz) must come from one source, with
+``ctrl_clk`` divided by two and rising with every other rising edge of
+``clk``. The engine has no synchronizer, and every path between the two
+clocks is timed as a synchronous path of 1 ns. The divider and the skew
+between the two clock pins at the block boundary belong to the chip's
+clock plan, which must keep the two within the block's hold margin at the
+crossing registers.
+
+``rst_n`` is synchronous to ``clk`` and is also the buffer port's ARESETn.
+It must be held low for at least 16 ``clk`` cycles. ``ctrl_rst_n`` is
+synchronous to ``ctrl_clk`` and is the control port's ARESETn. It must be
+held low for at least 8 ``ctrl_clk`` cycles. Either reset can be asserted
+alone (Analytics engine: implementation plan, Section 6.2).
+
+3. Placement and budgets
+========================
+
+The block is about twice as wide as it is tall. The buffer port (``m_axi_*``,
+``clk``, ``rst_n``) sits in the middle of the south edge and must face the
+buffer controller, which drives and samples it with 400 ps of the cycle.
+The control port, the interrupt, ``ctrl_clk``, ``ctrl_rst_n`` and the scan
+ports sit on the west edge, with 1.0 ns of the cycle outside the block.
+
+Signals route on M1 to M7 inside the block. M8 and M9 carry its power
+mesh, which must be joined to the chip's grid above it. The static drop
+inside the block, the partitions' share included, is budgeted at 3% of the
+supply with 3 mW for every active memory (Section 9 of the plan). The
+chip's grid must deliver the supply to the block's M9 straps within its
+own budget.
+
+4. Test
+=======
+
+The block has full scan with 36 chains (``scan_in[35:0]``, ``scan_out[35:0]``)
+and a common ``scan_en``. Chains 0 to 31 run through the partitions, 32 to
+34 through the top's ``clk`` flops and 35 through its ``ctrl_clk`` flops. The
+chain list with each flop's position and inversion is written to
+``build/<level>/scan_chains.txt``. Shift runs both clocks at 200 MHz in
+phase. Every clock gate is opened by ``scan_en`` through its test enable.
