@@ -1,0 +1,83 @@
+..  ===========================================================================
+..  README.rst : table of implementation runs
+..  ===========================================================================
+
+==========================
+Analytics engine: run log
+==========================
+
+1. Runs
+=======
+
+Each run that decided something is listed below, with the commit that it
+ran on and the stage it reached. Slack is at SS with the specification's
+derates and uncertainty, with ideal clocks before the clock tree. Area is
+the standard-cell and macro area of the level. A dash marks a figure that
+the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 10 12 9 9 8 9 7 11
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - synth-1
+     - 6de57d1
+     - PE, top
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - pe-place-1
+     - 2f7357c
+     - PE
+     - detailed placement
+     - +33.0
+     - 0
+     - \-
+     - 0
+     - \-
+     - 8,671
+   * - top-place-1
+     - 2f7357c
+     - top
+     - detailed placement
+     - -104.8
+     - -390
+     - \-
+     - 0
+     - \-
+     - \-
+   * - bench-1
+     - b00ebaa
+     - top RTL
+     - testbench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - mutants-1
+     - b00ebaa
+     - PE, top
+     - mutant check
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+The records of these runs follow in this folder, one file a run.
