@@ -256,10 +256,10 @@ to the completion less ``Lb``.
 ==========  =====  ====================================================
 Constant    Value  Made up of
 ==========  =====  ====================================================
-C_cnt       21     PE 12, top's read path 6, top's write path 3
-C_agg       23     PE 14, top's read path 6, top's write path 3
-C_mrg       73     PE 64, top's read path 6, top's write path 3
-C_empty     9      PE 6, top's write path 3
+C_cnt       23     PE 12, top's read path 7, top's write path 4
+C_agg       25     PE 14, top's read path 7, top's write path 4
+C_mrg       75     PE 64, top's read path 7, top's write path 4
+C_empty     10     PE 6, top's write path 4
 ==========  =====  ====================================================
 
 The PE's stages are listed below. A stage counts from the cycle in which
@@ -304,6 +304,47 @@ Two cases fall outside the table in Section 5. COUNT with Q = 0 and N = 0
 reads nothing and takes ``C_empty``. MERGE with equal runs of n records
 each has first bursts of ``min(4, B(n))`` beats, so its PE share is
 ``16 + 12*min(4, B(n))``, which is 64 from n = 7 up.
+
+Every PE output is sampled at the top into a register with no logic before
+it, and every PE input is driven by a top register with no logic after it.
+The top's stages are listed below. A stage at a PE port counts from the
+cycle in which the signal is high at the port, and a stage at the buffer
+port from the cycle in which the beat or response is accepted. The write
+stages assume idle AW and W channels, and the read stages an idle AR
+channel and room in the read buffer.
+
+==============================================================  ==========
+Stage                                                           Cycles
+==============================================================  ==========
+``task_valid`` and task word registers to the PE's port         0
+``rdreq_valid`` at the PE's port to ``m_axi_arvalid``           3
+R beat accepted to ``rddata_valid`` at the PE's port            4
+``wrreq_valid`` that closes a line to ``m_axi_awvalid`` and     3
+``m_axi_wvalid``
+end marker at the PE's port to the completion posting, no       3
+write outstanding
+B response accepted to the completion posting                   2
+``SUBMIT`` handshake to dispatch                                2
+dispatch to ``task_valid``                                      1
+completion posting to ``CPL_INFO`` valid and ``irq``            2 or 3
+==============================================================  ==========
+
+A line is closed by its upper record, or by the end marker behind a lone
+lower record. The ``SUBMIT`` handshake completes at a ``ctrl_clk`` edge.
+The descriptor is checked and queued in the ``ctrl_clk`` cycle that
+follows, and the dispatcher takes the queue head only in the first ``clk``
+cycle after a ``ctrl_clk`` edge, so a task that finds a free PE is
+dispatched 2 ``clk`` cycles after its handshake edge. A completion posted
+in the first ``clk`` cycle of a ``ctrl_clk`` cycle reaches ``CPL_INFO`` and
+``irq`` 2 cycles later, and one posted in the second cycle 3 cycles later,
+at the next ``ctrl_clk`` edge that samples the crossing register.
+
+The top's shares add up as follows. The read path is 3 + 4 = 7. The
+write path is 3 + 1 = 4, from the end marker to the posting with no write
+outstanding, plus one because the cycle count includes both the
+``task_valid`` cycle and the posting cycle. A task whose last line goes
+alone posts 3 + ``Lb`` + 2 cycles after its end marker, which with both end
+cycles counted is 4 + ``Lb`` + ``D``.
 
 6. Clocks, resets and modes
 ===========================

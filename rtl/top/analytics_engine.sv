@@ -266,7 +266,7 @@ module analytics_engine (
   logic [3:0]            pe_task_ready;
   logic [3:0]            pe_done_valid;
   logic [3:0]            task_valid;
-  logic [TASK_WIDTH-1:0] task_word;
+  logic [1:0][TASK_WIDTH-1:0] task_word;
 
   timestamp u_timestamp (
     .clk        (clk),
@@ -336,6 +336,7 @@ module analytics_engine (
     .clk            (clk),
     .core_rst_n     (core_rst_n),
     .scan_en        (scan_en),
+    .busy           (busy),
     .rdreq_valid    (rdreq_valid),
     .rdreq_addr     (rdreq_addr),
     .rdreq_beats    (rdreq_beats),
@@ -429,14 +430,17 @@ module analytics_engine (
   logic [3:0]          wrreq_last;
   logic [3:0][34:0]    wrreq_addr;
   logic [3:0][255:0]   wrreq_data;
+  logic [3:0][33:0]    wrreq_line;
+  logic [3:0]          wrreq_slot;
   logic [3:0]          wrreq_credit;
-  logic [3:0][32:0]    wrreq_result;
-  logic [3:0][3:0]     end_credits;
+  logic [3:0]          port_valid;
+  logic [3:0]          port_last;
+  logic [3:0][32:0]    port_result;
   logic                aw_valid;
   logic [1:0]          aw_pe;
   logic [33:0]         aw_line;
   logic                w_valid;
-  logic [1:0]          w_halves;
+  logic                w_upper;
   logic [3:0][5:0]     alloc_count;
   logic [3:0][5:0]     issue_count;
   logic [3:0][5:0]     b_count;
@@ -444,23 +448,32 @@ module analytics_engine (
   logic [1:0]          b_event_pe;
   logic                b_event_error;
 
+  // results pair in arrival order, so only the line address is kept
+  for (genvar p = 0; p < 4; p++) begin : g_result
+    assign wrreq_line[p] = wrreq_addr[p][34:1];
+    assign wrreq_slot[p] = wrreq_addr[p][0];
+  end
+
   write_engine u_write_engine (
     .clk           (clk),
     .core_rst_n    (core_rst_n),
     .scan_en       (scan_en),
+    .busy          (busy),
     .wrreq_valid   (wrreq_valid),
     .wrreq_last    (wrreq_last),
-    .wrreq_addr    (wrreq_addr),
+    .wrreq_line    (wrreq_line),
     .wrreq_data    (wrreq_data),
     .wrreq_credit  (wrreq_credit),
-    .end_credits   (end_credits),
+    .port_valid    (port_valid),
+    .port_last     (port_last),
+    .port_result   (port_result),
     .aw_valid      (aw_valid),
     .aw_pe         (aw_pe),
     .aw_line       (aw_line),
     .aw_ready      (m_axi_awready),
     .w_valid       (w_valid),
     .w_data        (m_axi_wdata),
-    .w_halves      (w_halves),
+    .w_upper       (w_upper),
     .w_ready       (m_axi_wready),
     .b_valid       (m_axi_bvalid & m_axi_bready),
     .b_id          (m_axi_bid[1:0]),
@@ -473,10 +486,6 @@ module analytics_engine (
     .b_event_error (b_event_error)
   );
 
-  for (genvar p = 0; p < 4; p++) begin : g_result
-    assign wrreq_result[p] = wrreq_data[p][32:0];
-  end
-
   completion_tracker u_completion_tracker (
     .clk              (clk),
     .core_rst_n       (core_rst_n),
@@ -485,16 +494,15 @@ module analytics_engine (
     .dispatch         (dispatch),
     .dispatch_pe      (dispatch_pe),
     .dispatch_slot    (dispatch_slot),
-    .wrreq_valid      (wrreq_valid),
-    .wrreq_last       (wrreq_last),
-    .wrreq_result     (wrreq_result),
+    .wrreq_valid      (port_valid),
+    .wrreq_last       (port_last),
+    .wrreq_result     (port_result),
     .alloc_count      (alloc_count),
     .issue_count      (issue_count),
     .b_count          (b_count),
     .b_event          (b_event),
     .b_event_pe       (b_event_pe),
     .b_event_error    (b_event_error),
-    .end_credits      (end_credits),
     .cpl_free         (cpl_free),
     .cpl_post         (cpl_post),
     .cpl_payload      (cpl_payload),
@@ -516,7 +524,7 @@ module analytics_engine (
   assign m_axi_awid    = {4'd0, aw_pe};
   assign m_axi_awaddr  = {aw_line, 6'd0};
   assign m_axi_wvalid  = w_valid & rst_n;
-  assign m_axi_wstrb   = {{32{w_halves[1]}}, {32{w_halves[0]}}};
+  assign m_axi_wstrb   = {{32{w_upper}}, 32'hffff_ffff};
   assign m_axi_bready  = core_rst_n & rst_n;
 
   // ===========================================================================
@@ -530,12 +538,12 @@ module analytics_engine (
     .scan_in      (scan_in[7:0]),
     .scan_out     (scan_out[7:0]),
     .task_valid   (task_valid[0]),
-    .task_opcode  (task_word[1:0]),
-    .task_qcount  (task_word[5:2]),
-    .task_dst     (task_word[39:6]),
-    .task_qaddr   (task_word[107:74]),
-    .task_src     (task_word[175:40]),
-    .task_count   (task_word[271:176]),
+    .task_opcode  (task_word[0][1:0]),
+    .task_qcount  (task_word[0][5:2]),
+    .task_dst     (task_word[0][39:6]),
+    .task_qaddr   (task_word[0][107:74]),
+    .task_src     (task_word[0][175:40]),
+    .task_count   (task_word[0][271:176]),
     .task_ready   (pe_task_ready[0]),
     .done_valid   (pe_done_valid[0]),
     .rdreq_valid  (rdreq_valid[0]),
@@ -561,12 +569,12 @@ module analytics_engine (
     .scan_in      (scan_in[15:8]),
     .scan_out     (scan_out[15:8]),
     .task_valid   (task_valid[1]),
-    .task_opcode  (task_word[1:0]),
-    .task_qcount  (task_word[5:2]),
-    .task_dst     (task_word[39:6]),
-    .task_qaddr   (task_word[107:74]),
-    .task_src     (task_word[175:40]),
-    .task_count   (task_word[271:176]),
+    .task_opcode  (task_word[0][1:0]),
+    .task_qcount  (task_word[0][5:2]),
+    .task_dst     (task_word[0][39:6]),
+    .task_qaddr   (task_word[0][107:74]),
+    .task_src     (task_word[0][175:40]),
+    .task_count   (task_word[0][271:176]),
     .task_ready   (pe_task_ready[1]),
     .done_valid   (pe_done_valid[1]),
     .rdreq_valid  (rdreq_valid[1]),
@@ -592,12 +600,12 @@ module analytics_engine (
     .scan_in      (scan_in[23:16]),
     .scan_out     (scan_out[23:16]),
     .task_valid   (task_valid[2]),
-    .task_opcode  (task_word[1:0]),
-    .task_qcount  (task_word[5:2]),
-    .task_dst     (task_word[39:6]),
-    .task_qaddr   (task_word[107:74]),
-    .task_src     (task_word[175:40]),
-    .task_count   (task_word[271:176]),
+    .task_opcode  (task_word[1][1:0]),
+    .task_qcount  (task_word[1][5:2]),
+    .task_dst     (task_word[1][39:6]),
+    .task_qaddr   (task_word[1][107:74]),
+    .task_src     (task_word[1][175:40]),
+    .task_count   (task_word[1][271:176]),
     .task_ready   (pe_task_ready[2]),
     .done_valid   (pe_done_valid[2]),
     .rdreq_valid  (rdreq_valid[2]),
@@ -623,12 +631,12 @@ module analytics_engine (
     .scan_in      (scan_in[31:24]),
     .scan_out     (scan_out[31:24]),
     .task_valid   (task_valid[3]),
-    .task_opcode  (task_word[1:0]),
-    .task_qcount  (task_word[5:2]),
-    .task_dst     (task_word[39:6]),
-    .task_qaddr   (task_word[107:74]),
-    .task_src     (task_word[175:40]),
-    .task_count   (task_word[271:176]),
+    .task_opcode  (task_word[1][1:0]),
+    .task_qcount  (task_word[1][5:2]),
+    .task_dst     (task_word[1][39:6]),
+    .task_qaddr   (task_word[1][107:74]),
+    .task_src     (task_word[1][175:40]),
+    .task_count   (task_word[1][271:176]),
     .task_ready   (pe_task_ready[3]),
     .done_valid   (pe_done_valid[3]),
     .rdreq_valid  (rdreq_valid[3]),
@@ -652,6 +660,6 @@ module analytics_engine (
 
   logic unused_inputs;
   assign unused_inputs = ^{s_axil_awaddr[1:0], s_axil_araddr[1:0], s_axil_awprot, s_axil_arprot, s_axil_wstrb, m_axi_rid[5:4], m_axi_rresp[0],
-                           m_axi_rlast, m_axi_bid[5:2], m_axi_bresp[0], scan_in[35:32]};
+                           m_axi_rlast, m_axi_bid[5:2], m_axi_bresp[0], scan_in[35:32], wrreq_slot};
 
 endmodule

@@ -13,7 +13,7 @@ module completion_tracker (
   input  logic [1:0]         dispatch_pe,
   input  logic [2:0]         dispatch_slot,
 
-  // end markers, seen at the PE ports
+  // end markers, from the PE port registers
   input  logic [3:0]         wrreq_valid,
   input  logic [3:0]         wrreq_last,
   input  logic [3:0][32:0]   wrreq_result,
@@ -25,7 +25,6 @@ module completion_tracker (
   input  logic               b_event,
   input  logic [1:0]         b_event_pe,
   input  logic               b_event_error,
-  output logic [3:0][3:0]    end_credits,
 
   // completion to the crossing
   input  logic               cpl_free,
@@ -44,7 +43,9 @@ module completion_tracker (
   // PE can wait for their writes at once. Lines are single writes, so an
   // end marker's place in its PE's line order is also its B target.
   logic [7:0][2:0]  state;
+  logic [7:0][2:0]  state_next;
   logic [7:0]       orphan;
+  logic [7:0]       orphan_next;
   logic [7:0][1:0]  slot_pe;
   logic [7:0][31:0] start_time;
   logic [7:0][5:0]  target;
@@ -58,7 +59,6 @@ module completion_tracker (
   logic [3:0]       error_seen;
 
   logic [3:0]       end_marker;
-  logic [3:0]       stray_end;
   logic [3:0][5:0]  b_now;
   logic [3:0]       b_error_now;
   logic [7:0]       take_end;
@@ -73,7 +73,6 @@ module completion_tracker (
   // per-PE view of this cycle
   for (genvar p = 0; p < 4; p++) begin : g_pe_now
     assign end_marker[p]  = wrreq_valid[p] && wrreq_last[p];
-    assign stray_end[p]   = end_marker[p] && state[current_slot[p]] != RUNNING;
     assign b_now[p]       = b_count[p] + 6'(b_event && b_event_pe == p);
     assign b_error_now[p] = b_event && b_event_pe == p && b_event_error;
   end
@@ -100,7 +99,6 @@ module completion_tracker (
   always_comb begin
     post_slot = 3'd0;
     for (int s = 7; s >= 0; s--) begin
-      post_candidate[s] = state[s] == DONE && !orphan[s];
       if (post_candidate[s]) begin
         post_slot = 3'(s);
       end
@@ -113,15 +111,11 @@ module completion_tracker (
   assign cpl_payload = {post_slot, slot_pe[post_slot], read_error[post_slot], write_error[post_slot],
                         result_count[post_slot], now - start_time[post_slot]};
 
-  // credits of end markers, returned when they reach the head
+  // write error of each PE is cleared once a task's writes are closed
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      end_credits[p]   = 4'(stray_end[p]);
       writes_closed[p] = 1'b0;
       for (int s = 0; s < 8; s++) begin
-        if (leave_ended[s] && slot_pe[s] == 2'(p)) begin
-          end_credits[p] = end_credits[p] + 4'd1;
-        end
         if (to_done[s] && has_writes[s] && slot_pe[s] == 2'(p)) begin
           writes_closed[p] = 1'b1;
         end
@@ -130,33 +124,46 @@ module completion_tracker (
   end
 
   // slot state
+  always_comb begin
+    state_next  = state;
+    orphan_next = orphan;
+    for (int s = 0; s < 8; s++) begin
+      if (dispatch && dispatch_slot == 3'(s)) begin
+        state_next[s]  = RUNNING;
+        orphan_next[s] = 1'b0;
+      end else begin
+        if (take_end[s]) begin
+          state_next[s] = ENDED;
+        end else if (to_done[s]) begin
+          state_next[s] = DONE;
+        end else if (to_wait[s]) begin
+          state_next[s] = WAIT_B;
+        end else if (post_mask[s] || (state[s] == DONE && orphan[s])) begin
+          state_next[s] = FREE;
+        end
+
+        // a control reset leaves the running tasks without a record
+        if (post_mask[s] || (state[s] == DONE && orphan[s])) begin
+          orphan_next[s] = 1'b0;
+        end else if (!ctrl_logic_rst_n && state[s] != FREE) begin
+          orphan_next[s] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // A slot's claim to post is registered from its next state, so the
+  // choice of the completion starts from flops.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      state  <= '0;
-      orphan <= '0;
+      state          <= '0;
+      orphan         <= '0;
+      post_candidate <= '0;
     end else begin
+      state  <= state_next;
+      orphan <= orphan_next;
       for (int s = 0; s < 8; s++) begin
-        if (dispatch && dispatch_slot == 3'(s)) begin
-          state[s]  <= RUNNING;
-          orphan[s] <= 1'b0;
-        end else begin
-          if (take_end[s]) begin
-            state[s] <= ENDED;
-          end else if (to_done[s]) begin
-            state[s] <= DONE;
-          end else if (to_wait[s]) begin
-            state[s] <= WAIT_B;
-          end else if (post_mask[s] || (state[s] == DONE && orphan[s])) begin
-            state[s] <= FREE;
-          end
-
-          // a control reset leaves the running tasks without a record
-          if (post_mask[s] || (state[s] == DONE && orphan[s])) begin
-            orphan[s] <= 1'b0;
-          end else if (!ctrl_logic_rst_n && state[s] != FREE) begin
-            orphan[s] <= 1'b1;
-          end
-        end
+        post_candidate[s] <= state_next[s] == DONE && !orphan_next[s];
       end
     end
   end

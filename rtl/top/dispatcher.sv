@@ -20,7 +20,7 @@ module dispatcher #(
   input  logic [3:0]            pe_task_ready,
   input  logic [3:0]            pe_done_valid,
   output logic [3:0]            task_valid,
-  output logic [TASK_WIDTH-1:0] task_word,
+  output logic [1:0][TASK_WIDTH-1:0] task_word,
 
   // to the crossing and the completion tracker
   output logic                  dispatch,
@@ -33,7 +33,6 @@ module dispatcher #(
   logic [3:0] done_q;
   logic [3:0] free;
   logic [3:0] pick;
-  logic       task_clk;
 
   // PE levels and pulses, sampled at the boundary
   always_ff @(posedge clk) begin
@@ -86,16 +85,25 @@ module dispatcher #(
     end
   end
 
-  // one descriptor register drives all four PEs
-  clock_gate u_task_gate (
-    .clk         (clk),
-    .enable      (dispatch | ~core_rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (task_clk)
-  );
+  // One descriptor register per pair of PEs, each placed between its two,
+  // because one register for all four is too far from the outer ones.
+  for (genvar pair = 0; pair < 2; pair++) begin : g_task
+    logic task_clk;
 
-  always_ff @(posedge task_clk) begin
-    task_word <= head_task;
+    clock_gate u_task_gate (
+      .clk         (clk),
+      .enable      ((dispatch && pick[2*pair +: 2] != 2'b00) || !core_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (task_clk)
+    );
+
+    logic [TASK_WIDTH-1:0] stored;
+
+    always_ff @(posedge task_clk) begin
+      stored <= head_task;
+    end
+
+    assign task_word[pair] = stored;
   end
 
 endmodule

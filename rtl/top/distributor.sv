@@ -52,18 +52,24 @@ module distributor (
     end
   end
 
-  // round-robin among the PEs offered in this cycle
-  always_comb begin
-    grant      = '0;
-    deliver_pe = 2'd0;
-    for (int step = 4; step >= 1; step--) begin
-      if (offered[2'(last_pe + 2'(step))]) begin
-        grant      = '0;
-        grant[2'(last_pe + 2'(step))] = 1'b1;
-        deliver_pe = 2'(last_pe + 2'(step));
-      end
+  // Round-robin among the PEs offered in this cycle. A PE wins when it is
+  // offered and no PE between the last one served and it is.
+  for (genvar p = 0; p < 4; p++) begin : g_grant
+    logic [3:0] ahead;
+
+    always_comb begin
+      case (2'(p - last_pe))
+        2'd1:    ahead = 4'b0000;
+        2'd2:    ahead = 4'b0001 << 2'(last_pe + 2'd1);
+        2'd3:    ahead = (4'b0001 << 2'(last_pe + 2'd1)) | (4'b0001 << 2'(last_pe + 2'd2));
+        default: ahead = ~(4'b0001 << p);
+      endcase
     end
+
+    assign grant[p] = offered[p] && (offered & ahead) == 4'b0000;
   end
+
+  assign deliver_pe = {grant[3] | grant[2], grant[3] | grant[1]};
 
   assign deliver      = |offered;
   assign read_enable  = deliver;

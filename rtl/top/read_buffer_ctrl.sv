@@ -82,6 +82,8 @@ module read_buffer_ctrl (
   for (genvar p = 0; p < 4; p++) begin : g_quarter
     logic [5:0]      alloc_count;
     logic [5:0]      read_count;
+    logic [5:0]      alloc_next;
+    logic [5:0]      read_next;
     logic [31:0]     written;
     logic [31:0]     error;
     logic [7:0]      row_valid;
@@ -122,13 +124,25 @@ module read_buffer_ctrl (
     assign place[p]  = row_start[match_row] + 5'(run_offset[beat_run]);
     assign beat_last = run_offset[beat_run] == row_last[match_row];
 
-    assign room[p]       = 6'd32 - (alloc_count - read_count);
     assign table_full[p] = row_level[3];
 
     assign filled[p]     = written[read_count[4:0]];
     assign head_index[p] = read_count[4:0];
     assign head_run[p]   = row_run[row_head];
     assign head_error[p] = error[read_count[4:0]];
+
+    // Room is registered from the next counts, so the read engine's choice
+    // of a request starts from flops.
+    assign alloc_next = take_alloc ? alloc_count + 6'(allocate_beats) : alloc_count;
+    assign read_next  = take_deliver ? read_count + 6'd1 : read_count;
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        room[p] <= 6'd32;
+      end else begin
+        room[p] <= 6'd32 - (alloc_next - read_next);
+      end
+    end
 
     // pointers, rows and entry flags
     always_ff @(posedge clk) begin

@@ -7,15 +7,18 @@ module write_engine (
   input  logic               core_rst_n,
   input  logic               scan_en,
 
-  // PE result ports
+  // PE result ports, and the PEs that hold a task
+  input  logic [3:0]         busy,
   input  logic [3:0]         wrreq_valid,
   input  logic [3:0]         wrreq_last,
-  input  logic [3:0][34:0]   wrreq_addr,
+  input  logic [3:0][33:0]   wrreq_line,
   input  logic [3:0][255:0]  wrreq_data,
   output logic [3:0]         wrreq_credit,
 
-  // end markers that have reached the head of their buffer
-  input  logic [3:0][3:0]    end_credits,
+  // registered PE ports, for the completion tracker
+  output logic [3:0]         port_valid,
+  output logic [3:0]         port_last,
+  output logic [3:0][32:0]   port_result,
 
   // AW and W channels, one write a cycle, both presented together
   output logic               aw_valid,
@@ -24,7 +27,7 @@ module write_engine (
   input  logic               aw_ready,
   output logic               w_valid,
   output logic [511:0]       w_data,
-  output logic [1:0]         w_halves,
+  output logic               w_upper,
   input  logic               w_ready,
 
   // B channel
@@ -44,7 +47,8 @@ module write_engine (
   logic [3:0]         head_ready;
   logic [3:0][511:0]  head_data;
   logic [3:0][33:0]   head_line;
-  logic [3:0][1:0]    head_halves;
+  logic [3:0]         head_upper;
+  logic [3:0]         room_for_b;
   logic [3:0]         eligible;
   logic [3:0]         grant;
   logic [1:0]         grant_pe;
@@ -54,66 +58,76 @@ module write_engine (
   logic               data_clk;
 
   for (genvar p = 0; p < 4; p++) begin : g_pe
-    logic [3:0] credit_pending;
+    logic [5:0] issue_next;
+    logic [5:0] b_next;
     logic [5:0] in_flight;
 
     write_buffer u_buffer (
-      .clk         (clk),
-      .core_rst_n  (core_rst_n),
-      .scan_en     (scan_en),
-      .wrreq_valid (wrreq_valid[p]),
-      .wrreq_last  (wrreq_last[p]),
-      .wrreq_addr  (wrreq_addr[p]),
-      .wrreq_data  (wrreq_data[p]),
-      .head_ready  (head_ready[p]),
-      .head_data   (head_data[p]),
-      .head_line   (head_line[p]),
-      .head_halves (head_halves[p]),
-      .issue       (issue && grant[p]),
-      .alloc_count (alloc_count[p]),
-      .issue_count (issue_count[p])
+      .clk          (clk),
+      .core_rst_n   (core_rst_n),
+      .scan_en      (scan_en),
+      .busy         (busy[p]),
+      .wrreq_valid  (wrreq_valid[p]),
+      .wrreq_last   (wrreq_last[p]),
+      .wrreq_line   (wrreq_line[p]),
+      .wrreq_data   (wrreq_data[p]),
+      .wrreq_credit (wrreq_credit[p]),
+      .port_valid   (port_valid[p]),
+      .port_last    (port_last[p]),
+      .port_result  (port_result[p]),
+      .head_ready   (head_ready[p]),
+      .head_data    (head_data[p]),
+      .head_line    (head_line[p]),
+      .head_upper   (head_upper[p]),
+      .issue        (issue && grant[p]),
+      .alloc_count  (alloc_count[p]),
+      .issue_count  (issue_count[p])
     );
 
-    // at most 31 writes of one PE wait for B, which keeps the tracker's
-    // six-bit comparisons unambiguous
-    assign in_flight   = issue_count[p] - b_count[p];
-    assign eligible[p] = head_ready[p] && in_flight < 6'd31;
+    // At most 31 writes of one PE wait for B, which keeps the tracker's
+    // six-bit comparisons unambiguous. The limit is registered from the
+    // next counts, so the choice of a write starts from flops.
+    assign issue_next  = issue_count[p] + 6'(issue && grant[p]);
+    assign b_next      = b_count[p] + 6'(b_event && b_event_pe == p);
+    assign in_flight   = issue_next - b_next;
+    assign eligible[p] = head_ready[p] && room_for_b[p];
 
-    // credits: one per record of a freed line, one per end marker at the head
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
-        credit_pending  <= '0;
-        wrreq_credit[p] <= 1'b0;
+        room_for_b[p] <= 1'b1;
       end else begin
-        credit_pending <= credit_pending
-                          + ((issue && grant[p]) ? 4'(head_halves[p][0]) + 4'(head_halves[p][1]) : 4'd0)
-                          + end_credits[p]
-                          - {3'b000, credit_pending != 4'd0};
-        wrreq_credit[p] <= credit_pending != 4'd0;
+        room_for_b[p] <= in_flight < 6'd31;
       end
     end
 
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         b_count[p] <= '0;
-      end else if (b_event && b_event_pe == p) begin
-        b_count[p] <= b_count[p] + 6'd1;
+      end else begin
+        b_count[p] <= b_next;
       end
     end
   end
 
-  // round-robin among PEs with a closed line
-  always_comb begin
-    grant    = '0;
-    grant_pe = 2'd0;
-    for (int step = 4; step >= 1; step--) begin
-      if (eligible[2'(last_pe + 2'(step))]) begin
-        grant    = '0;
-        grant[2'(last_pe + 2'(step))] = 1'b1;
-        grant_pe = 2'(last_pe + 2'(step));
-      end
+  // Round-robin among PEs with a closed line. A PE wins when it asks and no
+  // PE between the last one served and it asks. Each grant is two gates
+  // from flops, because it selects the W data.
+  for (genvar p = 0; p < 4; p++) begin : g_grant
+    logic [3:0] ahead;
+
+    always_comb begin
+      case (2'(p - last_pe))
+        2'd1:    ahead = 4'b0000;
+        2'd2:    ahead = 4'b0001 << 2'(last_pe + 2'd1);
+        2'd3:    ahead = (4'b0001 << 2'(last_pe + 2'd1)) | (4'b0001 << 2'(last_pe + 2'd2));
+        default: ahead = ~(4'b0001 << p);
+      endcase
     end
+
+    assign grant[p] = eligible[p] && (eligible & ahead) == 4'b0000;
   end
+
+  assign grant_pe = {grant[3] | grant[2], grant[3] | grant[1]};
 
   assign can_load = (!aw_valid || aw_ready) && (!w_valid || w_ready);
   assign issue    = (|eligible) && can_load;
@@ -125,14 +139,14 @@ module write_engine (
       last_pe  <= 2'd3;
       aw_pe    <= 2'd0;
       aw_line  <= '0;
-      w_halves <= '0;
+      w_upper  <= 1'b0;
     end else if (issue) begin
       aw_valid <= 1'b1;
       w_valid  <= 1'b1;
       last_pe  <= grant_pe;
       aw_pe    <= grant_pe;
       aw_line  <= head_line[grant_pe];
-      w_halves <= head_halves[grant_pe];
+      w_upper  <= head_upper[grant_pe];
     end else begin
       if (aw_ready) begin
         aw_valid <= 1'b0;
