@@ -199,7 +199,8 @@ irq               out  1      completion interrupt, level, high while
 
 The port handles one write and one read at a time. A write is taken when
 both its address and its data have arrived, in either order or together.
-While ``ctrl_rst_n`` is low every ready and valid output is low. Addresses
+From the first ``ctrl_clk`` edge that samples ``ctrl_rst_n`` low, and while
+it stays low, every ready and valid output is low. Addresses
 are byte addresses of 32-bit registers; bits 1:0 are ignored. An address
 that names no register reads 0 and answers SLVERR, and a write to it
 changes nothing and answers SLVERR. A write to a read-only register
@@ -259,7 +260,8 @@ The engine follows these rules, which a checker on the port can hold it to:
   interleaved, and B responses of different IDs in any order;
 * RRESP and BRESP values SLVERR (2) and DECERR (3) are errors; EXOKAY is
   taken as OKAY;
-* while ``rst_n`` is low every valid and ready output is low.
+* from the first ``clk`` edge that samples ``rst_n`` low, and while it
+  stays low, every valid and ready output is low.
 
 The buffer controller shares ``rst_n`` as its ARESETn, so no transaction is
 outstanding across a core reset.

@@ -387,9 +387,10 @@ reset, so that the reset reaches the gated flops. The top registers
 ``rst_n`` before it reaches the PEs and its own logic.
 
 A reset of ``rst_n`` alone clears the core domain: the dispatcher, the read
-and write engines, the read buffer's state and every PE. While it is low
-the buffer port drives every valid and ready output low, and ``task_ready``
-of every PE is low. The control domain sees the core reset, sets
+and write engines, the read buffer's state and every PE. From the first
+``clk`` edge that samples it low until it has been high for one edge, the
+buffer port drives every valid and ready output low, and ``task_ready`` of
+every PE is low. The control domain sees the core reset, sets
 ``STATUS.CORE_RESET``, and posts a completion with status ``CORE_RESET`` for
 every task that it had dispatched and not seen complete. Tasks still in
 the task queue stay there and are dispatched once the PEs are ready again.

@@ -68,6 +68,7 @@ module analytics_engine (
   // Resets
   // ===========================================================================
 
+  logic       port_rst_n;
   logic       core_rst_n;
   logic [3:0] pe_rst_n;
   logic       ctrl_logic_rst_n;
@@ -77,6 +78,7 @@ module analytics_engine (
     .rst_n            (rst_n),
     .ctrl_clk         (ctrl_clk),
     .ctrl_rst_n       (ctrl_rst_n),
+    .port_rst_n       (port_rst_n),
     .core_rst_n       (core_rst_n),
     .pe_rst_n         (pe_rst_n),
     .ctrl_logic_rst_n (ctrl_logic_rst_n)
@@ -513,19 +515,20 @@ module analytics_engine (
   // Buffer port
   // ===========================================================================
 
-  // valids and readies are also gated by the raw reset, so they fall in the
-  // first cycle of a core reset rather than after the reset registers
-  assign m_axi_arvalid = ar_valid & rst_n;
+  // Valids and readies are gated by the first reset stage, so they fall at
+  // the first edge that samples rst_n low rather than after the reset
+  // registers, and no port-to-port path is left.
+  assign m_axi_arvalid = ar_valid & port_rst_n;
   assign m_axi_arid    = {2'b00, ar_id};
   assign m_axi_araddr  = {ar_beat_addr, 6'd0};
   assign m_axi_arlen   = {4'd0, ar_len};
-  assign m_axi_rready  = core_rst_n & rst_n;
-  assign m_axi_awvalid = aw_valid & rst_n;
+  assign m_axi_rready  = core_rst_n & port_rst_n;
+  assign m_axi_awvalid = aw_valid & port_rst_n;
   assign m_axi_awid    = {4'd0, aw_pe};
   assign m_axi_awaddr  = {aw_line, 6'd0};
-  assign m_axi_wvalid  = w_valid & rst_n;
+  assign m_axi_wvalid  = w_valid & port_rst_n;
   assign m_axi_wstrb   = {{32{w_upper}}, 32'hffff_ffff};
-  assign m_axi_bready  = core_rst_n & rst_n;
+  assign m_axi_bready  = core_rst_n & port_rst_n;
 
   // ===========================================================================
   // Processing elements

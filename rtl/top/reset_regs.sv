@@ -7,6 +7,7 @@ module reset_regs (
   input  logic       rst_n,
   input  logic       ctrl_clk,
   input  logic       ctrl_rst_n,
+  output logic       port_rst_n,
   output logic       core_rst_n,
   output logic [3:0] pe_rst_n,
   output logic       ctrl_logic_rst_n
@@ -20,6 +21,8 @@ module reset_regs (
     core_rst_n <= rst_sample;
     pe_rst_n   <= {4{rst_sample}};
   end
+
+  assign port_rst_n = rst_sample;
 
   // control reset
   always_ff @(posedge ctrl_clk) begin
