@@ -59,6 +59,16 @@ the stage does not give.
      - 0
      - \-
      - \-
+   * - top-place-2
+     - 2f967c8
+     - top
+     - detailed placement
+     - -11.9
+     - -32.1
+     - \-
+     - \-
+     - \-
+     - \-
    * - bench-1
      - b00ebaa
      - top RTL

@@ -52,6 +52,58 @@ lib  = { slow = "build/analytics_pe/abstract/analytics_pe.ss.lib", typical = "bu
 # Scan
 # ---------------------------------------------------------------------------
 
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = [
+  "m_axi_arid[5]",
+  "m_axi_arid[4]",
+  "m_axi_arlen[7]",
+  "m_axi_arlen[6]",
+  "m_axi_arlen[5]",
+  "m_axi_arlen[4]",
+  "m_axi_awid[5]",
+  "m_axi_awid[4]",
+  "m_axi_awid[3]",
+  "m_axi_awid[2]",
+  "m_axi_wstrb[0]",
+  "m_axi_wstrb[1]",
+  "m_axi_wstrb[2]",
+  "m_axi_wstrb[3]",
+  "m_axi_wstrb[4]",
+  "m_axi_wstrb[5]",
+  "m_axi_wstrb[6]",
+  "m_axi_wstrb[7]",
+  "m_axi_wstrb[8]",
+  "m_axi_wstrb[9]",
+  "m_axi_wstrb[10]",
+  "m_axi_wstrb[11]",
+  "m_axi_wstrb[12]",
+  "m_axi_wstrb[13]",
+  "m_axi_wstrb[14]",
+  "m_axi_wstrb[15]",
+  "m_axi_wstrb[16]",
+  "m_axi_wstrb[17]",
+  "m_axi_wstrb[18]",
+  "m_axi_wstrb[19]",
+  "m_axi_wstrb[20]",
+  "m_axi_wstrb[21]",
+  "m_axi_wstrb[22]",
+  "m_axi_wstrb[23]",
+  "m_axi_wstrb[24]",
+  "m_axi_wstrb[25]",
+  "m_axi_wstrb[26]",
+  "m_axi_wstrb[27]",
+  "m_axi_wstrb[28]",
+  "m_axi_wstrb[29]",
+  "m_axi_wstrb[30]",
+  "m_axi_wstrb[31]"
+]
+reason = "ID bits above the PE and run numbers are reserved and driven 0, bursts are at most 16 beats, and the lower half of every write beat is written, since each line starts with the record at its lower address"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
