@@ -5,7 +5,7 @@
 from dataclasses import dataclass, field
 
 from model import latency
-from model.pattern import fill_record
+from model.pattern import fill_record, hashed_record
 
 COUNT, SUM, MAX, MERGE = 0, 1, 2, 3
 OPCODE_NAMES = {COUNT: "COUNT", SUM: "SUM", MAX: "MAX", MERGE: "MERGE"}
@@ -76,6 +76,14 @@ class Memory:
         records = []
         for index in range(count):
             key, value = fill_record(seed, index, group, stride, offset, salt)
+            records.append(Record(key, value))
+        self.put_run(address, records)
+        return records
+
+    def fill_hashed(self, address, count, seed, group, stride, offset, salt=0, flip=False):
+        records = []
+        for index in range(count):
+            key, value = hashed_record(seed, index, group, stride, offset, salt, flip)
             records.append(Record(key, value))
         self.put_run(address, records)
         return records

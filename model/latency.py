@@ -5,10 +5,10 @@
 import math
 
 # Pipeline latencies of the plan's Section 5.1, in clk cycles
-C_CNT = 21
-C_AGG = 23
-C_MRG = 73
-C_EMPTY = 9
+C_CNT = 23
+C_AGG = 25
+C_MRG = 75
+C_EMPTY = 10
 
 # A lone last result waits for the end marker to show that it has no partner
 ODD_RESULTS = 2
