@@ -827,11 +827,46 @@ M9 strap adds the lateral drop of M9 between bumps.
 10. Implementation flow
 =======================
 
-The flow is the project's own Tcl, one script per stage with a saved
-database after each, driven by make. The tools behind each step are listed
-in ``tools/README.rst``.
+The flow is the project's own Tcl, one script a stage with a saved
+database after each, driven by make. A stage is redone when the content of
+its inputs changes. The tools behind each step are listed in
+``tools/README.rst``.
+
+The stages are listed below.
+
+================  ===================================================  ====================
+Stage             Work                                                 Script
+================  ===================================================  ====================
+synthesis         both levels at SS, registers kept, clock gates       ``tools/synth.tcl``
+                  inferred, the partition a black box at the top
+floorplan         outline, macros and pins placed by query, taps       ``flow/floorplan.tcl``
+pdn               power grid of the level                              ``flow/pdn.tcl``
+scan_swap         flops swapped for scan flops, gate test enables      ``flow/scan_swap.tcl``
+                  joined to ``scan_en``
+global_place      timing-driven global placement                       ``flow/global_place.tcl``
+scan_stitch       chains stitched by location                          ``flow/scan_stitch.tcl``
+detail_place      legalization, repair, placed timing report           ``flow/detail_place.tcl``
+cts               clock trees, macro clocks taken early, repair        ``flow/cts.tcl``
+route             global route, antenna repair, detailed route         ``flow/route.tcl``
+eco               repair of the last violations on the routed design   ``flow/eco.tcl``
+final             fill, checks, DEF, netlist, parasitics, GDS          ``flow/final.tcl``
+================  ===================================================  ====================
+
+The partition is built first. Its abstract (LEF and one Liberty view for
+each corner, each written in a session with that corner alone) is then
+used at the top.
 
 11. Sign-off
 ============
 
-To be completed.
+Each level is signed off by the installed sign-off command, configured in
+``signoff/analytics_pe.toml`` and ``signoff/analytics_engine.toml``, which
+include the specification's locked limits. ``make signoff`` builds both
+levels to GDS and runs the command on the partition, then on the top. The
+targets that the command does not measure are covered by the project's own
+checks (``make checks``, described in ``signoff/checks.rst``). Items that are
+not met yet stand in ``signoff/pending`` with their figures.
+
+The RTL was frozen at commit 352de60. A later change to the RTL needs a
+reason from a report, a review finding or a failing test, named in its
+commit.
