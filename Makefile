@@ -32,10 +32,11 @@ CI_STAGE := detail_place
 # can start from an earlier one (make place-top PE_ABSTRACT_FROM=detail_place)
 PE_ABSTRACT_FROM := final
 
-.PHONY: all tech synth-pe synth-top place-pe place-top abstract-pe equiv-pe \
+.PHONY: all tech synth-pe synth-top place-pe place-top abstract-pe equiv-pe pictures \
         equiv-pe-placed equiv-top ci ci-flow ci-function-pe ci-function-top ci-early-pe \
         ci-early-top ci-floorplan signoff clean design-files FORCE \
-        checks xcheck scan-shift-pe scan-shift-top vt-share gated-share withdrawn
+        checks xcheck scan-shift-pe scan-shift-top vt-share gated-share withdrawn flat-timing \
+        idle-power idle-power-pe idle-power-top
 
 all: place-pe
 
@@ -155,6 +156,20 @@ $(foreach design,$(PE) $(TOP),$(foreach stage,$(STAGES),\
 place-pe: build/$(PE)/detail_place.odb
 place-top: build/$(TOP)/detail_place.odb
 
+# A small picture of each level's final layout; the router draws none, so
+# OpenROAD reads the DEF
+pictures: build/$(PE)/final.png build/$(TOP)/final.png
+
+# $(call picture,DESIGN)
+define picture
+build/$(1)/final.png: build/$(1)/final.odb flow/picture.tcl flow/settings/$(1).tcl
+	QT_QPA_PLATFORM=offscreen DESIGN=$(1) BUILD_DIR=build/$(1) TECH_DIR=$(TECH_DIR) PICTURE=$$@ \
+	    openroad -exit -no_init flow/picture.tcl > build/$(1)/logs/picture.log 2>&1 \
+	    || { tail -20 build/$(1)/logs/picture.log; exit 1; }
+endef
+
+$(foreach design,$(PE) $(TOP),$(eval $(call picture,$(design))))
+
 # Abstract of the partition for the top: its LEF and one timing view for
 # each corner, each written in a session of its own
 PE_VIEWS := $(PE_ABSTRACT) build/$(PE)/abstract/$(PE).tt.lib build/$(PE)/abstract/$(PE).ff.lib
@@ -232,7 +247,7 @@ SIGNOFF_OUT := build/signoff
 
 # Every step runs even when an earlier one fails, and ci fails if any did.
 # The two function checks run beside the flow, so CI stays near 15 minutes.
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,mutants,coverage
 
 ci:
 	$(MAKE) -k -j3 design-files ci-function-pe ci-function-top ci-flow
@@ -262,7 +277,7 @@ ci-floorplan: build/$(PE)/$(CI_STAGE).odb
 # Project checks of the targets that sign-off does not measure
 # ---------------------------------------------------------------------------
 
-checks: xcheck scan-shift-pe vt-share gated-share withdrawn
+checks: xcheck scan-shift-pe scan-shift-top vt-share gated-share withdrawn flat-timing idle-power
 
 xcheck:
 	SIM_RUN='$(SIM_RUN)' tools/xcheck.sh
@@ -283,6 +298,30 @@ gated-share: build/$(PE)/synth/netlist.v build/$(PE)/detail_place.odb build/$(TO
 
 withdrawn:
 	scripts/check_withdrawn.sh
+
+# Idle against full-load cell power, from sign-off's power check on the
+# bench's two windows (signoff/<level>-load.toml and -idle.toml)
+idle-power: idle-power-pe idle-power-top
+
+idle-power-pe idle-power-top: idle-power-%:
+	signoff run signoff/$(LEVEL_$*)-load.toml --only power --out $(SIGNOFF_OUT)/$(LEVEL_$*)-load
+	signoff run signoff/$(LEVEL_$*)-idle.toml --only power --out $(SIGNOFF_OUT)/$(LEVEL_$*)-idle
+	python3 scripts/idle_power.py $(LEVEL_$*) $(SIGNOFF_OUT)/$(LEVEL_$*)-load/report.json \
+	    $(SIGNOFF_OUT)/$(LEVEL_$*)-idle/report.json
+
+# Flat timing of the whole engine, each partition copy with its own
+# parasitics, in both modes at SS and FF
+FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,ss ff,$(mode).$(corner)))
+
+flat-timing: $(foreach run,$(FLAT_RUNS),build/flat/$(run).rpt)
+
+build/flat/%.rpt: build/$(TOP)/final.odb build/$(PE)/final.odb scripts/flat_timing.tcl
+	@mkdir -p build/flat
+	TECH_DIR=$(TECH_DIR) MODE=$(word 1,$(subst ., ,$*)) CORNER=$(word 2,$(subst ., ,$*)) REPORT=$@.new \
+	    $(PNR_RUN) -no_init scripts/flat_timing.tcl > build/flat/$*.log 2>&1 \
+	    || { grep -h "FLAT" build/flat/$*.log; tail -5 build/flat/$*.log; exit 1; }
+	grep -h "^FLAT" build/flat/$*.log
+	mv $@.new $@
 
 # ---------------------------------------------------------------------------
 # Sign-off
