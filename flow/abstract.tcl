@@ -28,9 +28,24 @@ set handle [open $view_sdc w]
 puts $handle [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
 close $handle
 set sdc_file $view_sdc
+
+# Behind the tree the views carry its latency, and a routed stage gives
+# its extracted parasitics of this corner
+set ::clock_tree_built [expr {$stage in {cts route eco final}}]
 read_constraints
 set_layer_parasitics
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+set spef $build_dir/parasitics/$stage.$corner.spef
+if {$stage eq "final"} {
+    if {![file exists $spef]} {
+        error "no parasitics of the final layout at $spef"
+    }
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/abstract/$design.lef

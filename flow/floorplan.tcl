@@ -39,8 +39,14 @@ if {$level eq "partition"} {
     set block_width  [microns [$block_master getWidth]]
     set block_height [microns [$block_master getHeight]]
     set blocks [llength [macros_of $block]]
-    set core_width  [snap [expr {$blocks * $block_width + ($blocks - 1) * $block_channel}] \
-                         $macro_grid_x]
+
+    # Every copy on the common pitch of the vertical layers' tracks, or the
+    # pins of all but the first miss the top's tracks and the router finds
+    # no way into them
+    set block_pitch [expr {ceil(($block_width + $block_channel) / $block_grid_x - 1e-9) \
+                           * $block_grid_x}]
+    set core_width  [expr {ceil((($blocks - 1) * $block_pitch + $block_width) / $macro_grid_x \
+                                - 1e-9) * $macro_grid_x}]
     set core_height [snap [expr {($core_width + 2 * $core_margin) / $die_aspect \
                                  - 2 * $core_margin}] $macro_grid_y]
 }
@@ -108,7 +114,7 @@ if {$level eq "partition"} {
     set x $core_llx
     foreach inst [macros_of $block] {
         place_fixed $inst $x $block_y R0
-        set x [expr {$x + $block_width + $block_channel}]
+        set x [expr {$x + $block_pitch}]
     }
 
     # Read buffer in mirrored pairs at the centre of the strip, each pair
@@ -122,9 +128,26 @@ if {$level eq "partition"} {
     set row_width   [expr {$pairs * $pair_width + ($pairs - 1) * $read_buffer_pair_space}]
     set x [snap [expr {($core_llx + $core_urx - $row_width) / 2}] $macro_grid_x]
     set file_y [snap [expr {($core_lly + $block_y - $file_height) / 2}] $macro_grid_y]
+
+    # The files' M4 pins stand in one column at the edge, 0.144 um apart.
+    # With a track of the layer above right over that column, the router
+    # drops a via on each pin and they short; each file is moved by at most
+    # half a pitch so that the column lies halfway between two tracks.
+    set pin_box [lindex [[lindex [[$file_master findMTerm $read_buffer_pin] getMPins] 0] \
+                        getGeometry] 0]
+    set pin_centre [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    proc between_tracks {x column} {
+        lassign $::read_buffer_pin_track pitch offset
+        set off [expr {fmod($x + $column - $offset, $pitch) - $pitch / 2}]
+        if {$off > $pitch / 2} {
+            set off [expr {$off - $pitch}]
+        }
+        return [expr {round(($x - $off) * 1000) / 1000.0}]
+    }
     foreach {west east} $files {
-        place_fixed $west $x $file_y MY
-        place_fixed $east [expr {$x + $file_width + $read_buffer_channel}] $file_y R0
+        place_fixed $west [between_tracks $x [expr {$file_width - $pin_centre}]] $file_y MY
+        place_fixed $east [between_tracks [expr {$x + $file_width + $read_buffer_channel}] \
+                               $pin_centre] $file_y R0
         set x [expr {$x + $pair_width + $read_buffer_pair_space}]
     }
 }

@@ -23,8 +23,10 @@ set core_margin      2.16
 set macro_grid_y     2.16
 set macro_grid_x     0.054
 
-# Blocks in one row under the north edge
+# Blocks in one row under the north edge, on a multiple of the M3 and M5
+# track pitches (0.036 and 0.048 um)
 set block_channel    10.0
+set block_grid_x     0.144
 set block_channel_ceiling 12.0
 
 # Read buffer in mirrored pairs at the centre of the strip; 2 x 210 pins
@@ -33,8 +35,15 @@ set read_buffer_master     fakeregfile_128x64
 set read_buffer_channel    12.0
 set read_buffer_pair_space 10.0
 
+# Pin columns halfway between the M5 tracks (pitch, offset), found by one pin
+set read_buffer_pin_track  {0.048 0.012}
+set read_buffer_pin        wdata_in[0]
+
 set pin_channel_floor 8.0
-set macro_halo       1.08
+
+# Keep-out of 8 rows, so that fewer cells crowd the register files' pin
+# channels and the band under the partitions' pins, where the routes meet
+set macro_halo       2.16
 
 set tap_cell         TAPCELL_ASAP7_75t_R
 set tap_distance     25
@@ -128,3 +137,107 @@ set port_buffer      BUFx2_ASAP7_75t_R
 set place_routability_driven 1
 
 set placed_slack_floor -50
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# Setup at SS, hold at SS and FF, clock slew at TT
+set timing_corners         {ss tt ff}
+
+set clock_wire_layer       M5
+set clock_root_buffer      BUFx12f_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size     20
+set clock_cluster_diameter 40
+set clock_ndr              root_only
+
+# Port registers must stand within 30 ps of the mean arrival
+set clock_max_skew         25
+
+# Clocks delayed at their root to the mean arrival of a later one, as
+# follower and leader, and the buffers that delay them
+set clock_followers        {ctrl_clk clk}
+set clock_delay_buffer     BUFx2_ASAP7_75t_R
+set clock_follow_tolerance 10
+set clock_follow_limit     24
+
+# Register file clocks lead the registers, which spares the hold buffers
+# on their inputs; the read paths have the time. Each clock pin gets its own
+# buffer, fed from the tree net that brings it nearest the lead.
+set macro_clock_pins       {wclk rclk}
+set macro_clock_lead       50
+set macro_clock_buffer     BUFx12f_ASAP7_75t_L
+set macro_buffer_delay     50
+set macro_clock_tolerance  10
+set macro_clock_passes     6
+set macro_distance_weight  0.5
+
+# Delay cells for hold repair alone
+set hold_cells             {*/HB*xp67_ASAP7_75t_*}
+
+# Margins of the limit repair behind the tree, in percent of each limit
+set cts_slew_margin        30
+set cts_cap_margin         20
+
+# Margins of the repair behind the tree, in ps
+set setup_margin           10
+set hold_margin            10
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# The band under the partitions' pins is the tightest place. Above M2 the
+# global router keeps its full capacity, which detailed routing fills.
+#                          layers  capacity cut
+set route_layer_adjustments {
+                           M2      0.20
+                           M3-M7   0.00
+}
+
+# The kit has no antenna rules and no diode; the check still runs
+set antenna_diode          {}
+set antenna_margin         10
+
+# Margins of the repair on the global routes, in ps. The band under the
+# partitions has no track to spare, so only what misses is repaired and
+# the ECO closes the rest on extracted wires.
+set route_setup_margin     0
+set route_hold_margin      0
+
+# Detailed routing starts from a global route with at most this many
+# overflowed edges. Those left are one track each, at the columns where
+# the rails' via stacks meet the M5 straps and take M4 tracks, in the band
+# under the partitions; detailed routing closes them.
+set route_overflow_allowed 12
+
+# Detailed routing starts only from timing this close, in ps
+set route_setup_floor      -20
+set route_hold_floor       -10
+
+# ---------------------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------------------
+
+# Repair rounds on extracted wires, and the slack each must leave, in ps
+set eco_rounds             2
+set eco_setup_margin       0
+set eco_hold_margin        5
+
+# ---------------------------------------------------------------------------
+# Final
+# ---------------------------------------------------------------------------
+
+set fill_cells             {FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+                            FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+                            FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Cells without logic, left out of the netlist
+set physical_cells         {TAPCELL* FILLER* DECAP*}
+
+# The register files have no layout in the kit
+set gds_black_boxes        {fakeregfile*}
+
+# Layout picture, in pixels across
+set picture_width          800

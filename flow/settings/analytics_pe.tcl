@@ -119,3 +119,100 @@ set port_buffer      BUFx2_ASAP7_75t_R
 
 # Placed timing must lie within this of the period, in ps
 set placed_slack_floor -50
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# Setup at SS, hold at SS and FF, clock slew at TT
+set timing_corners         {ss tt ff}
+
+set clock_wire_layer       M5
+set clock_root_buffer      BUFx12f_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size     20
+set clock_cluster_diameter 40
+set clock_ndr              root_only
+
+# Port registers must stand within 30 ps of the mean arrival
+set clock_max_skew         25
+
+# Clocks delayed at their root to the mean arrival of a later one, as
+# follower and leader, and the buffers that delay them
+set clock_followers        {}
+set clock_delay_buffer     BUFx2_ASAP7_75t_R
+set clock_follow_tolerance 10
+set clock_follow_limit     24
+
+# Memory clocks lead the registers, which spares the hold buffers on
+# their inputs; the read paths have the time. Each clock pin gets its own
+# buffer, fed from the tree net that brings it nearest the lead.
+set macro_clock_pins       {clk}
+set macro_clock_lead       50
+set macro_clock_buffer     BUFx12f_ASAP7_75t_L
+set macro_buffer_delay     50
+set macro_clock_tolerance  10
+set macro_clock_passes     6
+set macro_distance_weight  0.5
+
+# Delay cells for hold repair alone
+set hold_cells             {*/HB*xp67_ASAP7_75t_*}
+
+# Margins of the limit repair behind the tree, in percent of each limit
+set cts_slew_margin        30
+set cts_cap_margin         20
+
+# Margins of the repair behind the tree, in ps
+set setup_margin           10
+set hold_margin            10
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+#                          layers  capacity cut
+set route_layer_adjustments {
+                           M2-M6   0.25
+}
+
+# The kit has no antenna rules and no diode; the check still runs
+set antenna_diode          {}
+set antenna_margin         10
+
+# Margins of the repair on the global routes, in ps; the tree's hold
+# margin mostly covers the routes
+set route_setup_margin     10
+set route_hold_margin      5
+
+# Detailed routing starts only from a global route without overflow
+set route_overflow_allowed 0
+
+# Detailed routing starts only from timing this close, in ps
+set route_setup_floor      -20
+set route_hold_floor       -5
+
+# ---------------------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------------------
+
+# Repair rounds on extracted wires, and the slack each must leave, in ps
+set eco_rounds             2
+set eco_setup_margin       0
+set eco_hold_margin        5
+
+# ---------------------------------------------------------------------------
+# Final
+# ---------------------------------------------------------------------------
+
+set fill_cells             {FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+                            FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+                            FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Cells without logic, left out of the netlist
+set physical_cells         {TAPCELL* FILLER* DECAP*}
+
+# Memories have no layout in the kit
+set gds_black_boxes        {fakeram*}
+
+# Layout picture, in pixels across
+set picture_width          800

@@ -1,0 +1,108 @@
+# ===========================================================================
+# corners.tcl : timing corners of the stages behind the tree
+# ===========================================================================
+
+# Setup is judged at SS, hold at SS and FF, clock slew at TT. Each corner
+# gets its own libraries; the memories' typical view serves all three.
+proc read_corner_libraries {} {
+    define_corners {*}$::timing_corners
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs {
+        read_lef $lef
+    }
+    foreach master $::macro_masters {
+        read_lef $::memory_lef($master)
+    }
+    foreach master $::block_masters {
+        read_lef [block_view $master lef]
+    }
+
+    foreach corner $::timing_corners {
+        foreach lib $::cell_libs($corner) {
+            read_liberty -corner $corner $lib
+        }
+        foreach master $::macro_masters {
+            read_liberty -corner $corner $::memory_lib($master)
+        }
+        foreach master $::block_masters {
+            read_liberty -corner $corner [block_view $master $corner.lib]
+        }
+    }
+    set_dont_use $::dont_use_cells
+}
+
+# A stage behind the tree: propagated clocks, and port budgets from the
+# mean arrival at the registers
+proc read_clocked_stage {stage} {
+    read_corner_libraries
+    read_db $::build_dir/$stage.odb
+    set_layer_parasitics
+    set_wire_rc -clock -layer $::clock_wire_layer
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+}
+
+# Hold repair may use the kit's delay cells, which placement and setup
+# repair leave alone: one of them stands for two or three buffers. Ends
+# that meet the margin get no padding.
+proc repair_hold {hold_margin setup_margin} {
+    unset_dont_use [get_lib_cells $::hold_cells]
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
+    set_dont_use [get_lib_cells $::hold_cells]
+}
+
+proc electrical_violations {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                  + [sta::max_fanout_violation_count]}]
+}
+
+# Slew, load and fanout repair only where a limit is broken: on routed wires
+# the repair would also buffer every net into or over a block for sharper
+# edges, thousands of cells at the top, which the rows there cannot take.
+proc repair_limits {} {
+    if {[electrical_violations] > 0} {
+        repair_design
+    }
+}
+
+# Extracted parasitics of one corner each; ASAP7 has one set of rules
+proc extract_corners {spef_stem} {
+    extract_parasitics -ext_model_file $::rcx_rules
+    foreach corner $::timing_corners {
+        write_spef $spef_stem.$corner.spef
+    }
+    foreach corner $::timing_corners {
+        read_spef -corner $corner $spef_stem.$corner.spef
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+proc report_stage {stage} {
+    set reports $::build_dir/reports
+    file mkdir $reports
+    report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} \
+        -digits 1 > $reports/$stage.setup.rpt
+    report_checks -path_delay min -group_path_count 20 -fields {slew capacitance} \
+        -digits 1 > $reports/$stage.hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
+        > $reports/$stage.electrical.rpt
+    report_clock_skew -digits 1 > $reports/$stage.skew.rpt
+    report_clock_latency -digits 1 > $reports/$stage.latency.rpt
+
+    set slew_violations [sta::max_slew_violation_count]
+    set cap_violations [sta::max_capacitance_violation_count]
+    set fanout_violations [sta::max_fanout_violation_count]
+    puts [format "%s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $stage \
+              [sta::worst_slack -max] [sta::total_negative_slack -max] \
+              [sta::worst_slack -min] [sta::total_negative_slack -min]]
+    foreach corner $::timing_corners {
+        puts [format "%s: %s setup %.1f ps, hold %.1f ps" $stage $corner \
+                  [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+    }
+    puts "$stage: slew $slew_violations, capacitance $cap_violations, fanout $fanout_violations violations"
+    report_design_area
+}

@@ -1,0 +1,454 @@
+# ===========================================================================
+# cts.tcl : clock tree, memory clocks and timing repair
+# ===========================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/corners.tcl
+
+read_corner_libraries
+read_db $build_dir/detail_place.odb
+set_layer_parasitics
+read_constraints
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The platform prices clock wires at 51 ohm/um, which the tree would pay
+# for in buffers; it is routed on M4 to M6, and M5 has 19 ohm/um.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Memories off the tree
+# ---------------------------------------------------------------------------
+
+# The tree builder would put the memories on a macro tree of their own and
+# clock them well before or after the registers. Where a memory shares its
+# clock net with registers, its clock pin is taken off and hung on the
+# register tree once it stands. A clock gate that drives memories alone
+# keeps them, and the gate itself is moved up the register tree later.
+proc is_memory_clock {iterm} {
+    set inst [$iterm getInst]
+    return [expr {[[$inst getMaster] getName] in $::macro_masters
+                  && [[$iterm getMTerm] getName] in $::macro_clock_pins}]
+}
+
+set memory_clocks {}
+set memory_gates [dict create]
+foreach inst [all_macros] {
+    if {[[$inst getMaster] getName] ni $macro_masters} {
+        continue
+    }
+    foreach pin_name $macro_clock_pins {
+        set pin [$inst findITerm $pin_name]
+        set net [$pin getNet]
+        if {$net eq "NULL"} {
+            error "[$inst getName]/$pin_name has no clock"
+        }
+        set alone 1
+        set gate ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set gate [$iterm getInst]
+            } elseif {![is_memory_clock $iterm]} {
+                set alone 0
+            }
+        }
+        if {$alone && $gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
+            dict lappend memory_gates [$gate getName] "[$inst getName]/$pin_name"
+        } else {
+            lappend memory_clocks [list $inst $pin_name [$net getName]]
+        }
+    }
+}
+foreach entry $memory_clocks {
+    lassign $entry inst pin_name
+    [$inst findITerm $pin_name] disconnect
+}
+puts "cts: [llength $memory_clocks] memory clock pins taken off the tree,\
+      [dict size $memory_gates] gates of memories alone kept"
+
+# ---------------------------------------------------------------------------
+# Tree
+# ---------------------------------------------------------------------------
+
+clock_tree_synthesis \
+    -root_buf             $clock_root_buffer \
+    -buf_list             $clock_buffers \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -max_skew             $clock_max_skew \
+    -apply_ndr            $clock_ndr
+
+# A clock of few registers may be left without a tree; every clock port
+# must reach its sinks through a buffer.
+foreach clock_port [dict keys $scan_chains] {
+    set net [[$block findBTerm $clock_port] getNet]
+    set direct 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            set master [[$iterm getInst] getMaster]
+            if {![regexp {^(BUF|INV)} [$master getName]]} {
+                incr direct
+            }
+        }
+    }
+    if {$direct > 1} {
+        insert_buffer -net [$net getName] -buffer_cell $clock_root_buffer \
+            -buffer_name ${clock_port}_root_buffer -net_name ${clock_port}_root
+        puts "cts: $clock_port had no tree, root buffer inserted"
+    }
+}
+
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Memory clocks on the register tree
+# ---------------------------------------------------------------------------
+
+# Mean late arrival at the register clock pins of a clock, at SS; pins
+# that no clock edge reaches (a gate held by case analysis) are left out.
+proc mean_register_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        if {[get_property [$pin instance] is_macro]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            continue
+        }
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# A buffer of the given cell in front of one load pin, placed at it
+proc buffer_in_front {iterm cell name} {
+    lassign [$iterm getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [list [pin_name $iterm]] \
+                    -location [list [microns $x] [microns $y]] \
+                    -buffer_name $name -net_name ${name}_net]
+    return [[$::block findInst [get_full_name $buffer]] findITerm A]
+}
+
+# ---------------------------------------------------------------------------
+# Clocks that follow another
+# ---------------------------------------------------------------------------
+
+# A clock whose registers exchange data with a later tree is delayed at
+# its root to that tree's mean arrival, one buffer at a time, so that the
+# crossings need no hold repair.
+foreach {follower leader} $clock_followers {
+    set port [$block findBTerm $follower]
+    set added 0
+    while {$added < $clock_follow_limit} {
+        estimate_parasitics -placement
+        set gap [expr {[mean_register_arrival $leader] - [mean_register_arrival $follower]}]
+        if {$gap <= $clock_follow_tolerance} {
+            break
+        }
+        insert_buffer -net [[$port getNet] getName] -buffer_cell $clock_delay_buffer \
+            -buffer_name ${follower}_delay -net_name ${follower}_delay
+        detailed_placement
+        incr added
+    }
+    puts [format "cts: %s follows %s with %d delay buffers, %.1f ps apart" \
+              $follower $leader $added $gap]
+}
+
+# ---------------------------------------------------------------------------
+# Memory clocks on the register tree
+# ---------------------------------------------------------------------------
+
+# A gate's output and the nets of tree buffers below it, through buffers
+# only, so that a memory keeps exactly its own gate's enable
+proc tree_nets_below {net_name} {
+    set first [$::block findNet $net_name]
+    set found {}
+    if {[driver_of $first] ne ""} {
+        lappend found [list $first [driver_of $first]]
+    }
+    set queue [list $first]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend found [list $output [$inst findITerm Y]]
+                lappend queue $output
+            }
+        }
+    }
+    return $found
+}
+
+# Tree net whose driver switches nearest the given time; nearer nets are
+# preferred, at macro_distance_weight ps per um
+proc nearest_tree_net {candidates time x y} {
+    set best ""
+    set best_cost ""
+    foreach candidate $candidates {
+        lassign $candidate net driver
+        set arrival [get_property [get_pins [pin_name $driver]] arrival_max_rise]
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set distance [microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+        set cost [expr {abs($arrival - $time) + $::macro_distance_weight * $distance}]
+        if {$best_cost eq "" || $cost < $best_cost} {
+            set best [list $net $arrival]
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+
+# Each memory clock pin gets a buffer of its own, fed from the tree net
+# that brings it about macro_clock_lead ahead of the registers' mean. The
+# buffers load their feeds, so every feed is measured again once all
+# stand, and moved up or down the tree.
+set register_clock [lindex [dict keys $scan_chains] 0]
+set register_arrival [mean_register_arrival $register_clock]
+set target [expr {$register_arrival - $macro_clock_lead}]
+puts [format "cts: register mean arrival %.1f ps, memories aimed at %.1f ps" \
+          $register_arrival $target]
+
+set feeds {}
+foreach entry $memory_clocks {
+    lassign $entry inst pin_name net_name
+    set pin [$inst findITerm $pin_name]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set candidates [tree_nets_below $net_name]
+    lassign [nearest_tree_net $candidates [expr {$target - $macro_buffer_delay}] $pin_x $pin_y] \
+        net feed_arrival
+    $pin connect $net
+    set name [string map {. _ / _ [ _ ] _ \\ {}} [$inst getName]]_$pin_name
+    set buffer_input [buffer_in_front $pin $macro_clock_buffer ${name}_clock_buffer]
+    lappend feeds [list [get_pins [pin_name $pin]] $buffer_input $candidates $pin_x $pin_y $name]
+}
+detailed_placement
+
+for {set pass 0} {$pass < $macro_clock_passes} {incr pass} {
+    estimate_parasitics -placement
+    set moved 0
+    foreach feed $feeds {
+        lassign $feed macro_pin buffer_input candidates pin_x pin_y
+        set error [expr {[get_property $macro_pin arrival_max_rise] - $target}]
+        if {abs($error) <= $macro_clock_tolerance} {
+            continue
+        }
+        set feed_net [$buffer_input getNet]
+        set feed_arrival [get_property [get_pins [pin_name [driver_of $feed_net]]] arrival_max_rise]
+        set net [lindex [nearest_tree_net $candidates [expr {$feed_arrival - $error}] \
+                             $pin_x $pin_y] 0]
+        if {$net ne $feed_net} {
+            $buffer_input disconnect
+            $buffer_input connect $net
+            incr moved
+        }
+    }
+    if {!$moved} {
+        break
+    }
+}
+detailed_placement
+
+# A memory that no net of its tree brings late enough gets delay buffers
+# in front of its own
+foreach feed $feeds {
+    lassign $feed macro_pin buffer_input candidates pin_x pin_y name
+    for {set added 0} {$added < $clock_follow_limit} {incr added} {
+        estimate_parasitics -placement
+        if {[get_property $macro_pin arrival_max_rise] >= $target - $macro_clock_tolerance} {
+            break
+        }
+        set buffer_input [buffer_in_front $buffer_input $clock_delay_buffer ${name}_clock_delay]
+        detailed_placement
+    }
+}
+
+# A gate of memories alone takes the register tree's net that brings its
+# memories, on average, about macro_clock_lead ahead of the registers
+proc mean_pin_arrival {pin_names} {
+    set total 0.0
+    foreach name $pin_names {
+        set total [expr {$total + [get_property [get_pins $name] arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pin_names]}]
+}
+
+dict for {gate_name pin_names} $memory_gates {
+    set gate_clock [[$block findInst $gate_name] findITerm CLK]
+    set candidates [tree_nets_below [[[$block findBTerm $register_clock] getNet] getName]]
+    lassign [$gate_clock getAvgXY] found gate_x gate_y
+    for {set pass 0} {$pass < $macro_clock_passes} {incr pass} {
+        estimate_parasitics -placement
+        set error [expr {[mean_pin_arrival $pin_names] - $target}]
+        if {abs($error) <= $macro_clock_tolerance} {
+            break
+        }
+        set feed_net [$gate_clock getNet]
+        set feed_arrival [get_property [get_pins [pin_name [driver_of $feed_net]]] arrival_max_rise]
+        set net [lindex [nearest_tree_net $candidates [expr {$feed_arrival - $error}] \
+                             $gate_x $gate_y] 0]
+        if {$net eq $feed_net} {
+            break
+        }
+        $gate_clock disconnect
+        $gate_clock connect $net
+    }
+    foreach name $pin_names {
+        lappend feeds [list [get_pins $name]]
+    }
+}
+
+estimate_parasitics -placement
+foreach feed $feeds {
+    set macro_pin [lindex $feed 0]
+    set arrival [get_property $macro_pin arrival_max_rise]
+    puts [format "cts: %s clock at %.1f ps, %.1f ps ahead of the registers" \
+              [get_full_name $macro_pin] $arrival [expr {$register_arrival - $arrival}]]
+}
+
+# ---------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ---------------------------------------------------------------------------
+
+# The chains were stitched by place, before the tree. Neighbours behind
+# different leaves see tens of ps of skew, which hold repair would pay for
+# on nearly every hop. Each chain now takes its flops leaf by leaf, the
+# leaves in the order in which the chain first reached them, so that only
+# the hops between leaves see skew. Chains keep their flops and lengths.
+set chain_file $build_dir/scan_chains.txt
+set handle [open $chain_file r]
+set chains {}
+foreach line [split [read $handle] \n] {
+    if {[regexp {^chain (\S+) (\S+) (\S+) (\S+) \d+$} $line -> bit clock scan_in scan_out]} {
+        lappend chains $bit
+        set chain_ports($bit) [list $clock $scan_in $scan_out]
+        set chain_flops($bit) {}
+    } elseif {[regexp {^\s+\d+ (\S+) [01]$} $line -> name]} {
+        lappend chain_flops($bit) $name
+    }
+}
+close $handle
+if {![llength $chains]} {
+    error "no scan chains in $chain_file"
+}
+
+set handle [open $chain_file w]
+puts $handle "# chain  clock  scan_in  scan_out  length"
+puts $handle "#   position  instance  flip"
+puts $handle "# flip is 1 where the flop holds the inverse of the bit shifted in"
+set stale {}
+set leaf_hops 0
+foreach bit $chains {
+    lassign $chain_ports($bit) clock scan_in scan_out
+    set leaves {}
+    foreach name $chain_flops($bit) {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "scan flop $name of chain $bit is missing"
+        }
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {![dict exists $leaves $leaf]} {
+            dict set leaves $leaf {}
+        }
+        dict lappend leaves $leaf $inst
+    }
+    set order [concat {*}[dict values $leaves]]
+    incr leaf_hops [expr {[dict size $leaves] - 1}]
+
+    set net [[[$block findInst [lindex $chain_flops($bit) 0]] findITerm SI] getNet]
+    puts $handle "chain $bit $clock $scan_in $scan_out [llength $order]"
+    set position 0
+    foreach inst $order {
+        set scan_input [$inst findITerm SI]
+        if {[$scan_input getNet] ne $net} {
+            lappend stale [$scan_input getNet]
+            $scan_input disconnect
+            $scan_input connect $net
+        }
+        set net [[$inst findITerm QN] getNet]
+        puts $handle "  $position [$inst getName] [expr {$position % 2}]"
+        incr position
+    }
+
+    # The chain ends on the inverter or buffer that the stitch put there
+    set end [$block findInst scan_out_inverter_$bit]
+    if {$end eq "NULL"} {
+        set end [$block findInst scan_out_buffer_$bit]
+    }
+    if {$end eq "NULL"} {
+        error "chain $bit has no end cell"
+    }
+    set end_input [$end findITerm A]
+    if {[$end_input getNet] ne $net} {
+        lappend stale [$end_input getNet]
+        $end_input disconnect
+        $end_input connect $net
+    }
+}
+close $handle
+foreach net [lsort -unique $stale] {
+    remove_dead_drivers $net
+}
+puts "cts: scan chains taken leaf by leaf, $leaf_hops hops between leaves"
+
+# ---------------------------------------------------------------------------
+# Timing repair behind the tree
+# ---------------------------------------------------------------------------
+
+# Slew, load and fanout with a margin for the detours of routing, since
+# repair on routed wires is held back. Case analysis holds the scan enable,
+# whose tree the repair would leave alone, so it is released until the SDC
+# is read again.
+estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design -slew_margin $cts_slew_margin -cap_margin $cts_cap_margin
+
+# Port budgets count from the mean arrival at the registers, which only
+# the built tree gives: the SDC is read again.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $hold_margin $setup_margin
+detailed_placement
+check_placement -verbose -report_file_name $build_dir/reports/cts.placement.rpt
+
+check_macros
+connect_supplies
+check_supplies
+check_constraints cts
+
+estimate_parasitics -placement
+report_cts -out_file $build_dir/reports/cts.tree.rpt
+report_stage cts
+
+save_stage cts
