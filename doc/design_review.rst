@@ -70,7 +70,8 @@ top-level testbench (``+test=NAME``, Section 3 of the test plan in
        stays closed through reset and most of the PE keeps random state.
      - critical
      - Every clock gate is enabled while its domain is in reset.
-     - gate-level simulation from random and all-ones starts, core_reset
+     - gate-level simulation from random and all-ones starts (pe-signoff-1),
+       four-state reset check, core_reset
    * - R7
      - A completion pulse launched on the ``clk`` edge that coincides with a
        ``ctrl_clk`` edge is gone before the next ``ctrl_clk`` edge.
@@ -105,26 +106,28 @@ top-level testbench (``+test=NAME``, Section 3 of the test plan in
      - major
      - Near-square core, run-head buffer on the west edge with pins east,
        staging macros in two mirrored pairs along the north edge.
-     - first placed PE, floorplan check in CI
+     - pe-place-1, floorplan check in CI
    * - R12
      - ``clk`` insertion of about 300 ps against about 100 ps on ``ctrl_clk``
        gives 200 ps of skew and a hold miss at FF at the crossings.
      - major
      - The ``ctrl_clk`` tree is built to the ``clk`` tree's insertion at the
        crossing registers.
-     - top clock tree stage, sign-off hold at FF (not yet run)
+     - top-route-1 (``ctrl_clk`` delayed at its root to the ``clk``
+       registers' mean), top sign-off hold at FF
    * - R13
      - Hold repair into the register files: 8 x 144 inputs at five buffers
        each is 5,760 cells.
      - minor
      - Write mask tied high, macro clocks taken about 50 ps early.
-     - hold buffer count after the top's clock tree (not yet run)
+     - top-route-1 (register files 47 to 54 ps early, 2,205 hold buffers
+       at the top)
    * - R14
      - An optional pipeline register on the distribution bus would change
        every latency.
      - minor
      - No optional stage. The wire is budgeted in the plan.
-     - placed timing of the top's distribution paths
+     - top-place-2 (every partition port path at least +185 ps)
    * - S1
      - The root gate stops the write credit counter while the PE is idle.
        Credits freed after the end marker reach a stopped counter and are

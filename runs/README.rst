@@ -12,7 +12,8 @@ Analytics engine: run log
 Each run that decided something is listed below, with the commit that it
 ran on and the stage it reached. Slack is at SS with the specification's
 derates and uncertainty, with ideal clocks before the clock tree. Area is
-the standard-cell and macro area of the level. A dash marks a figure that
+the placed area that the stage reports: standard cells and memories, and
+at the top the partitions too. A dash marks a figure that
 the stage does not give.
 
 .. list-table::
@@ -89,5 +90,35 @@ the stage does not give.
      - \-
      - \-
      - \-
+   * - bench-2
+     - 84b8efd
+     - PE, top
+     - mutant and coverage checks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - pe-signoff-1
+     - 84b8efd
+     - PE
+     - GDS and sign-off
+     - +49.4
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 9,677
+   * - top-route-1
+     - f0ef583
+     - top
+     - GDS
+     - +7.5
+     - 0
+     - +5.4
+     - 9
+     - 0
+     - 80,495
 
 The records of these runs follow in this folder, one file a run.

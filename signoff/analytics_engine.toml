@@ -8,6 +8,9 @@ design  = "designs/analytics_engine.json"
 # ctrl_clk is clk divided by two outside the engine, in phase with it
 related_clocks = [["clk", "ctrl_clk"]]
 
+# The top runs with four partitions beside it; give its tools more time
+patience = 2
+
 [files]
 synth = "build/analytics_engine/synth/netlist.v"
 def   = "build/analytics_engine/final.def"
