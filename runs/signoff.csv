@@ -4,15 +4,15 @@ analytics_pe,bench_idle_start_ns,6686.5
 analytics_pe,bench_load_end_ns,4180.5
 analytics_pe,bench_load_start_ns,315.5
 analytics_pe,bench_read_bytes_per_cycle,64
-analytics_pe,cell_area_um2,5246.22
+analytics_pe,cell_area_um2,5242.97
 analytics_pe,core_area_um2,15904.8
 analytics_pe,die_area_um2,17013.1
 analytics_pe,excepted_endpoints,0
 analytics_pe,exceptions,2
-analytics_pe,hold_slack_ns,0.007062
+analytics_pe,hold_slack_ns,0.006822
 analytics_pe,period_ns,1
-analytics_pe,power_mw,25.9381
-analytics_pe,setup_slack_ns,0.049402
+analytics_pe,power_mw,25.9378
+analytics_pe,setup_slack_ns,0.049157
 analytics_pe,synth_cells,24583
 analytics_pe,timed_endpoints,33268
-analytics_pe,wire_length_um,252945
+analytics_pe,wire_length_um,252315
