@@ -107,6 +107,64 @@ names  = [
 ]
 reason = "ID bits above the PE and run numbers are reserved and driven 0, bursts are at most 16 beats, and the lower half of every write beat is written, since each line starts with the record at its lower address"
 
+[[allow]]
+what   = "constant_output"
+names  = [
+  "m_axi_araddr[0]",
+  "m_axi_araddr[1]",
+  "m_axi_araddr[2]",
+  "m_axi_araddr[3]",
+  "m_axi_araddr[4]",
+  "m_axi_araddr[5]",
+  "m_axi_awaddr[0]",
+  "m_axi_awaddr[1]",
+  "m_axi_awaddr[2]",
+  "m_axi_awaddr[3]",
+  "m_axi_awaddr[4]",
+  "m_axi_awaddr[5]"
+]
+reason = "every read burst and every write starts on a 64-byte line, so the byte-offset bits of both addresses are 0"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "m_axi_bid[2]",
+  "m_axi_bid[3]",
+  "m_axi_bid[4]",
+  "m_axi_bid[5]",
+  "m_axi_bresp[0]",
+  "m_axi_rid[4]",
+  "m_axi_rid[5]",
+  "m_axi_rresp[0]",
+  "m_axi_rlast",
+  "s_axil_awprot[0]",
+  "s_axil_awprot[1]",
+  "s_axil_awprot[2]",
+  "s_axil_arprot[0]",
+  "s_axil_arprot[1]",
+  "s_axil_arprot[2]",
+  "s_axil_wstrb[0]",
+  "s_axil_wstrb[1]",
+  "s_axil_wstrb[2]",
+  "s_axil_wstrb[3]",
+  "s_axil_awaddr[0]",
+  "s_axil_awaddr[1]",
+  "s_axil_araddr[0]",
+  "s_axil_araddr[1]"
+]
+reason = "IDs above the PE and run numbers are never issued; SLVERR and DECERR differ in bit 1 alone and EXOKAY counts as OKAY; R beats are placed by ID and count, not by RLAST; the control port ignores protection and strobes and takes whole words"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_pe*.scan_in"]
+modes  = ["func"]
+reason = "the scan inputs carry no functional data: with scan_en held at 0 every scan flop takes its functional input, so the functional SDC drops their setup check, and shift mode times them against the 5 ns clock"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
