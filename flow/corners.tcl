@@ -1,5 +1,5 @@
 # ===========================================================================
-# corners.tcl : timing corners of the stages behind the tree
+# corners.tcl : corners and shared steps of the stages behind the tree
 # ===========================================================================
 
 # Setup is judged at SS, hold at SS and FF, clock slew at TT. Each corner
@@ -57,10 +57,60 @@ proc electrical_violations {} {
                   + [sta::max_fanout_violation_count]}]
 }
 
-# Slew, load and fanout repair only where a limit is broken: on routed wires
-# the repair would also buffer every net into or over a block for sharper
-# edges, thousands of cells at the top, which the rows there cannot take.
+# The next larger cell of a buffer's or an inverter's family, same Vt
+proc larger_cell {cell} {
+    if {![regexp {^(BUF|INV)x\d+f?_(ASAP7_75t_\w+)$} $cell -> kind kit]} {
+        return ""
+    }
+    set area [get_property [lindex [get_lib_cells */$cell] 0] area]
+    set best ""
+    foreach candidate [get_lib_cells */${kind}x*_$kit] {
+        set name [get_name $candidate]
+        if {[get_property $candidate dont_use] || ![regexp "^${kind}x\\d+f?_$kit\$" $name]} {
+            continue
+        }
+        set candidate_area [get_property $candidate area]
+        if {$candidate_area > $area && ($best eq "" || $candidate_area < $best_area)} {
+            set best $name
+            set best_area $candidate_area
+        }
+    }
+    return $best
+}
+
+# Slew, load and fanout repair on routed wires runs only when a limit is
+# broken. It also buffers every net into or over a block for sharper edges,
+# which put 13,600 cells into the top's crowded band under the partitions
+# for one pin 1.1 ps over its slew limit. A few breaks are therefore mended
+# by sizing up the buffer or inverter that drives each, and the full repair
+# runs only for what that leaves.
 proc repair_limits {} {
+    set breaks [electrical_violations]
+    if {$breaks == 0} {
+        return
+    }
+    if {$breaks <= $::limit_sizing_breaks} {
+        with_output_to_variable report {
+            report_check_types -max_slew -max_capacitance -max_fanout -violators
+        }
+        set drivers {}
+        foreach line [split $report \n] {
+            if {![regexp {^\s*(\S+/\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+                continue
+            }
+            set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                lappend drivers [get_full_name [$driver instance]]
+            }
+        }
+        foreach inst [lsort -unique $drivers] {
+            set larger [larger_cell [get_property [get_cells $inst] ref_name]]
+            if {$larger ne ""} {
+                replace_cell [get_cells $inst] [lindex [get_lib_cells */$larger] 0]
+                puts "limits: $inst sized up to $larger"
+            }
+        }
+    }
     if {[electrical_violations] > 0} {
         repair_design
     }
@@ -74,6 +124,26 @@ proc extract_corners {spef_stem} {
     }
     foreach corner $::timing_corners {
         read_spef -corner $corner $spef_stem.$corner.spef
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Detailed routing
+# ---------------------------------------------------------------------------
+
+# A call of the router ends when its count of markers stops falling; a
+# further call goes on from the wires it left and often closes the route.
+# Returns the markers left after the last call.
+proc route_details {report} {
+    lassign [split $::signal_layers -] bottom top
+    for {set call 1} {1} {incr call} {
+        detailed_route -output_drc $report -bottom_routing_layer $bottom -top_routing_layer $top \
+            -verbose 1
+        set markers [drt::detailed_route_num_drvs]
+        puts "detailed route: $markers markers after call $call"
+        if {$markers == 0 || $call >= $::detail_route_calls} {
+            return $markers
+        }
     }
 }
 

@@ -13,7 +13,7 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The platform prices clock wires at 51 ohm/um, which the tree would pay
-# for in buffers; it is routed on M4 to M6, and M5 has 19 ohm/um.
+# for in buffers; it is routed on the upper layers, and M5 has 19 ohm/um.
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
@@ -342,6 +342,8 @@ foreach feed $feeds {
 # on nearly every hop. Each chain now takes its flops leaf by leaf, the
 # leaves in the order in which the chain first reached them, so that only
 # the hops between leaves see skew. Chains keep their flops and lengths.
+# The stitch's list stays as it is, for the placed layout; the new order
+# goes to a list of its own, which holds for every stage from here on.
 set chain_file $build_dir/scan_chains.txt
 set handle [open $chain_file r]
 set chains {}
@@ -359,7 +361,7 @@ if {![llength $chains]} {
     error "no scan chains in $chain_file"
 }
 
-set handle [open $chain_file w]
+set handle [open $build_dir/scan_chains.cts.txt w]
 puts $handle "# chain  clock  scan_in  scan_out  length"
 puts $handle "#   position  instance  flip"
 puts $handle "# flip is 1 where the flop holds the inverse of the bit shifted in"
@@ -382,7 +384,17 @@ foreach bit $chains {
     set order [concat {*}[dict values $leaves]]
     incr leaf_hops [expr {[dict size $leaves] - 1}]
 
-    set net [[[$block findInst [lindex $chain_flops($bit) 0]] findITerm SI] getNet]
+    # The chain starts behind the scan input's port buffer; the file may
+    # already hold the order of an earlier run of this stage
+    set net [[$block findBTerm $scan_in] getNet]
+    while {1} {
+        set loads [lsearch -all -inline -not -exact [$net getITerms] [driver_of $net]]
+        set first [lindex $loads 0]
+        if {[llength $loads] != 1 || ![string match BUF* [[[$first getInst] getMaster] getName]]} {
+            break
+        }
+        set net [[[$first getInst] findITerm Y] getNet]
+    }
     puts $handle "chain $bit $clock $scan_in $scan_out [llength $order]"
     set position 0
     foreach inst $order {

@@ -42,8 +42,12 @@ for {set round 1} {$round <= $eco_rounds && [misses]} {incr round} {
     # legalization and set free again after it.
     global_route -start_incremental
     repair_limits
-    repair_timing -setup -setup_margin $eco_setup_margin
-    repair_hold $eco_hold_margin $eco_setup_margin
+    if {[sta::worst_slack -max] < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin
+    }
+    if {[sta::worst_slack -min] < $eco_hold_margin} {
+        repair_hold $eco_hold_margin $eco_setup_margin
+    }
 
     set locked {}
     foreach inst [$block getInsts] {
@@ -84,12 +88,7 @@ for {set round 1} {$round <= $eco_rounds && [misses]} {incr round} {
     global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
     puts "eco round $round: [dict size $touched] nets routed again"
 
-    detailed_route \
-        -output_drc           $reports/eco.drc.rpt \
-        -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-        -top_routing_layer    [lindex [split $signal_layers -] 1] \
-        -verbose 1
-    set drc_markers [drt::detailed_route_num_drvs]
+    set drc_markers [route_details $reports/eco.drc.rpt]
     if {$drc_markers > 0} {
         write_db $build_dir/eco.failed.odb
         error "eco round $round: $drc_markers router markers left, see $reports/eco.drc.rpt"

@@ -139,9 +139,6 @@ if {$level eq "partition"} {
     proc between_tracks {x column} {
         lassign $::read_buffer_pin_track pitch offset
         set off [expr {fmod($x + $column - $offset, $pitch) - $pitch / 2}]
-        if {$off > $pitch / 2} {
-            set off [expr {$off - $pitch}]
-        }
         return [expr {round(($x - $off) * 1000) / 1000.0}]
     }
     foreach {west east} $files {

@@ -88,15 +88,7 @@ if {$setup_worst < $route_setup_floor || $hold_worst < $route_hold_floor} {
 # Detailed route
 # ---------------------------------------------------------------------------
 
-set bottom_layer [lindex [split $signal_layers -] 0]
-set top_layer    [lindex [split $signal_layers -] 1]
-detailed_route \
-    -output_drc           $reports/route.drc.rpt \
-    -bottom_routing_layer $bottom_layer \
-    -top_routing_layer    $top_layer \
-    -verbose 1
-
-set drc_markers [drt::detailed_route_num_drvs]
+set drc_markers [route_details $reports/route.drc.rpt]
 puts "detailed route: $drc_markers markers, [expr {[clock seconds] - $started}] s"
 if {$drc_markers > 0} {
     write_db $build_dir/route.failed.odb

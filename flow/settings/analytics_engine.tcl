@@ -216,6 +216,12 @@ set route_overflow_allowed 12
 set route_setup_floor      -20
 set route_hold_floor       -10
 
+# Broken limits on routed wires mended by sizing up their drivers, at most
+set limit_sizing_breaks    20
+
+# Calls of the detailed router, each going on from the last
+set detail_route_calls     3
+
 # ---------------------------------------------------------------------------
 # ECO
 # ---------------------------------------------------------------------------

@@ -191,6 +191,12 @@ set route_overflow_allowed 0
 set route_setup_floor      -20
 set route_hold_floor       -5
 
+# Broken limits on routed wires mended by sizing up their drivers, at most
+set limit_sizing_breaks    20
+
+# Calls of the detailed router, each going on from the last
+set detail_route_calls     3
+
 # ---------------------------------------------------------------------------
 # ECO
 # ---------------------------------------------------------------------------
