@@ -104,9 +104,9 @@ the stage does not give.
      - 84b8efd
      - PE
      - GDS and sign-off
-     - +49.4
+     - +49.2
      - 0
-     - +7.1
+     - +6.8
      - 0
      - 0
      - 9,677

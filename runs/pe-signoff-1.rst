@@ -26,16 +26,21 @@ The results are listed below, from the sign-off report.
 =====================================  ============================
 Figure                                 pe-signoff-1
 =====================================  ============================
-Setup slack, SS, 5% OCV                +49.4 ps
-Hold slack, SS and FF                  +7.1 ps
+Setup slack, SS, 5% OCV                +49.2 ps
+Hold slack, SS and FF                  +6.8 ps
 Router markers, antenna, opens         0
 DRC, LVS                               pass
 Static IR drop (VDD, limit 1.0%)       0.55%
-Standard-cell area                     5,246 um2
+Standard-cell area                     5,243 um2
 Core                                   15,905 um2
 Power over the workload run            25.9 mW (23.3 mW memories)
 Cells after synthesis                  24,583
 =====================================  ============================
+
+The first sign-off run, on the first database, gave +49.4 ps and +7.1 ps.
+The partition was then rebuilt twice as the clock-tree and routing scripts
+settled for the top, and each rebuild passed the whole sign-off again. The
+table gives the last run, whose GDS and views the top reads.
 
 The sign-off check of clock latency found the partition's port registers
 within 14.7 ps of the mean arrival, and a clock slew of 29.5 ps at TT
