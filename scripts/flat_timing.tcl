@@ -53,7 +53,7 @@ foreach master $memories {
 # Both levels, flat
 read_verilog build/$partition/final.v
 read_verilog build/$top/final.v
-link_design $top
+link_design -hier $top
 
 # Parasitics: the top's nets, then each copy's own
 read_spef build/$top/parasitics/final.$corner.spef
