@@ -226,10 +226,12 @@ set detail_route_calls     3
 # ECO
 # ---------------------------------------------------------------------------
 
-# Repair rounds on extracted wires, and the slack each must leave, in ps
+# Repair rounds on extracted wires, and the slack each must leave, in ps.
+# Sign-off's extraction puts the top's clock tree about 7 ps later at FF
+# than the flow's (u_dispatcher's registers), so hold keeps that in hand too.
 set eco_rounds             2
 set eco_setup_margin       0
-set eco_hold_margin        5
+set eco_hold_margin        12
 
 # ---------------------------------------------------------------------------
 # Final
