@@ -74,6 +74,7 @@ set rail_width       0.018
 set grid_straps {
                      {M5    0.120  0.072    10.80  1.080   core}
                      {M6    0.288  0.096     5.40  0.000   blocks}
+                     {M7    0.544  4.856    10.80  5.400   core}
                      {M8    1.000  1.000    10.80  1.892   blocks}
                      {M9    1.600  3.800    10.80  5.400   core}
 }
@@ -83,7 +84,8 @@ set grid_connects {
                      {M1    M2     -}
                      {M2    M5     -}
                      {M5    M6     -}
-                     {M6    M9     0.114}
+                     {M6    M7     {0.34 0.08}}
+                     {M7    M8     0.114}
                      {M8    M9     0.114}
 }
 
@@ -93,7 +95,7 @@ set macro_strap      {M5    0.120  0.072     2.70  0.540}
 # Block supply pins on M6, reached from M9 through landings on M7 and M8
 set block_supply_layer M6
 set block_connects {
-                     {M6    M9     0.114}
+                     {M6    M7     {0.34 0.08}}
 }
 
 # The platform gives M8 and M9 no resistance; values of the extraction rules
