@@ -282,11 +282,12 @@ checks: xcheck scan-shift-pe scan-shift-top vt-share gated-share withdrawn flat-
 xcheck:
 	SIM_RUN='$(SIM_RUN)' tools/xcheck.sh
 
-scan-shift-pe: build/$(PE)/detail_place.odb
-	SIM_RUN='$(SIM_RUN)' python3 scripts/scan_shift.py $(PE)
+# Both on the routed layouts, whose chains the clock-tree stage reordered
+scan-shift-pe: build/$(PE)/final.odb
+	SIM_RUN='$(SIM_RUN)' python3 scripts/scan_shift.py $(PE) --stage final
 
-scan-shift-top: build/$(TOP)/detail_place.odb build/$(PE)/$(PE_ABSTRACT_FROM).odb $(PE_ABSTRACT)
-	SIM_RUN='$(SIM_RUN)' python3 scripts/scan_shift.py $(TOP) --block-stage $(PE_ABSTRACT_FROM)
+scan-shift-top: build/$(TOP)/final.odb build/$(PE)/$(PE_ABSTRACT_FROM).odb $(PE_ABSTRACT)
+	SIM_RUN='$(SIM_RUN)' python3 scripts/scan_shift.py $(TOP) --stage final --block-stage $(PE_ABSTRACT_FROM)
 
 vt-share: build/$(PE)/synth/netlist.v build/$(PE)/detail_place.odb build/$(TOP)/synth/netlist.v
 	python3 scripts/check_vt.py build/$(PE)/synth/netlist.v build/$(PE)/detail_place.def \

@@ -307,6 +307,16 @@ def judge(expected, patterns, samples, pattern_length):
     return faults
 
 
+# The clock-tree stage reorders each chain leaf by leaf and writes the new
+# order to a list of its own, which holds from that stage on.
+ROUTED_STAGES = ("cts", "route", "eco", "final")
+
+
+def chain_list(build, level, stage):
+    name = "scan_chains.cts.txt" if stage in ROUTED_STAGES else "scan_chains.txt"
+    return f"{build}/{level}/{name}"
+
+
 def main():
     parser = argparse.ArgumentParser(description="scan shift through every chain of a placed level")
     parser.add_argument("design", help="level, as in designs/NAME.json")
@@ -325,7 +335,7 @@ def main():
     try:
         with open(f"designs/{level}.json") as handle:
             design = json.load(handle)
-        chains = read_chains(f"{args.build}/{level}/scan_chains.txt")
+        chains = read_chains(chain_list(args.build, level, args.stage))
     except (OSError, ValueError) as error:
         fail(level, str(error))
 
@@ -339,7 +349,7 @@ def main():
     if block:
         master = block["master"]
         try:
-            block_chains = read_chains(f"{args.build}/{master}/scan_chains.txt")
+            block_chains = read_chains(chain_list(args.build, master, args.block_stage))
         except (OSError, ValueError) as error:
             fail(level, str(error))
         if sorted(block_chains) != list(range(block["chains"])):
