@@ -46,10 +46,39 @@ proc read_clocked_stage {stage} {
 # Hold repair may use the kit's delay cells, which placement and setup
 # repair leave alone: one of them stands for two or three buffers. Ends
 # that meet the margin get no padding.
+#
+# Where the settings give port_hold_margin (ps) and port_hold_inputs (a
+# list of clock and port pattern pairs), the repair also holds those inputs
+# that much earlier than their constraints: their minimum input delays
+# move back against the same reference pin, and come back to zero after.
 proc repair_hold {hold_margin setup_margin} {
+    set tightened [tighten_port_hold -1]
     unset_dont_use [get_lib_cells $::hold_cells]
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
     set_dont_use [get_lib_cells $::hold_cells]
+    foreach {reference ports} $tightened {
+        set_input_delay -min 0 {*}$reference -add_delay $ports
+    }
+}
+
+# Sets the minimum input delay of the listed inputs to sign times the
+# margin; returns the references and ports that it set.
+proc tighten_port_hold {sign} {
+    if {![info exists ::port_hold_margin] || ![info exists ::port_hold_inputs]} {
+        return {}
+    }
+    set tightened {}
+    foreach {clock pattern} $::port_hold_inputs {
+        set ports [get_ports -filter "direction == input" $pattern]
+        if {![llength $ports]} {
+            error "port_hold_inputs: no input matches $pattern"
+        }
+        set reference [at_mean_arrival $clock]
+        set_input_delay -min [expr {$sign * $::port_hold_margin}] {*}$reference -add_delay $ports
+        lappend tightened $reference $ports
+        puts "hold repair: [llength $ports] inputs of $clock held [expr {$sign * $::port_hold_margin}] ps from their reference"
+    }
+    return $tightened
 }
 
 proc electrical_violations {} {

@@ -221,8 +221,10 @@ set route_hold_floor       -10
 # Broken limits on routed wires mended by sizing up their drivers, at most
 set limit_sizing_breaks    20
 
-# Calls of the detailed router, each going on from the last
-set detail_route_calls     3
+# Calls of the detailed router, each going on from the last. With the M7
+# straps, one rebuild left 16 markers after three calls, in the register
+# files' pin channels, and a sixth call on the same wires closed them.
+set detail_route_calls     6
 
 # ---------------------------------------------------------------------------
 # ECO
@@ -230,10 +232,23 @@ set detail_route_calls     3
 
 # Repair rounds on extracted wires, and the slack each must leave, in ps.
 # Sign-off's extraction puts the top's clock tree about 7 ps later at FF
-# than the flow's (u_dispatcher's registers), so hold keeps that in hand too.
+# than the flow's (u_dispatcher's registers), so hold keeps that in hand
+# too; sign-off's setup read about 3 ps under the flow's, and the routed
+# top came out at +5.9 ps on the control-to-core crossing into the
+# dispatcher, so setup keeps a margin as well.
 set eco_rounds             2
-set eco_setup_margin       0
+set eco_setup_margin       8
 set eco_hold_margin        12
+
+# Flat timing of the engine takes the clock reference of the buffer port
+# at the mean arrival of every register, the partitions' included. Those
+# arrive about 20 to 50 ps ahead of the top's own registers (the top's
+# tree meets the partitions' latest internal branch), so that reference
+# stood 23 ps ahead of the top's own at SS, and hold from the buffer
+# port's inputs and rst_n missed there by up to 8.3 ps. Every hold repair
+# holds these inputs 25 ps earlier than their constraints.
+set port_hold_margin       25
+set port_hold_inputs       {clk m_axi_* clk rst_n}
 
 # ---------------------------------------------------------------------------
 # Final
