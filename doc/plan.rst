@@ -694,11 +694,11 @@ The routing layers of each level are listed below.
 Level      Signals          Grid                             Supply pins
 =========  ===============  ===============================  ============
 partition  M2 to M6         M1, M2, M5, M6                   M6
-top        M2 to M7         M1, M2, M5, M6, M8, M9           M9
+top        M2 to M7         M1, M2, M5, M6, M7, M8, M9       M9
 =========  ===============  ===============================  ============
 
-M1 carries only cell pins and rails. At the top, M7 holds only the
-landings of the via stacks down to the partitions.
+M1 carries only cell pins and rails. At the top, M7 carries signals and
+the grid's M7 straps, 0.544 um wide, two in every 10.8 um (section 9.3).
 
 The scan chains are stitched by location after the first global
 placement. The flops of one clock are cut into as many columns of equal
@@ -792,16 +792,23 @@ M5                vertical straps in the strip    0.120       10.80       1.08
 M5 over register  straps on the M4 supply bars    0.120       2.70        0.54 from
 files                                                                     the macro
 M6                horizontal straps in the strip  0.288       5.40        0
+M7                vertical straps over the whole  0.544       10.80       5.40
+                  die, under the M9 straps
 M8                horizontal straps in the strip  1.000       10.80       1.892
 M9                vertical straps over the whole  1.600       10.80       5.40
                   die, supply pins
 ================  ==============================  ==========  ==========  ==========
 
-Via stacks join M9 to M6 at every crossing of one net, in the strip and
-over the partitions, where they land on the partitions' M6 pins with
-landings on M7 and M8 only. M8 joins M9 at every crossing. The stacks and
-the M8 to M9 vias use a cut pitch of 0.114 um, because the default via
-arrays above M6 break the cut spacing rules. The platform gives M8 and M9
+M9 joins M8 at every crossing of one net, M8 joins M7, and M7 joins M6 at
+every crossing, in the strip and over the partitions, where M7 lands on the
+partitions' M6 pins. Each M7 strap lies centred under an M9 strap of its
+net. The M7 and M8 vias use a cut pitch of 0.114 um and the M6 to M7 vias
+one of 0.34 by 0.08 um (32 nm cuts 48 nm apart), because the default via
+arrays above M6 break the cut spacing rules. The first grid joined M9 to M6
+by via stacks alone; its M7 landings took the M9 straps' 1.6 um width,
+over the 640 nm limit of M7, and its V6 bars stood 34 nm apart, against
+45 nm, so the first whole sign-off of the top read 1,074 and 12,088
+markers of the two rules. The platform gives M8 and M9
 no resistance, so the flow sets them to 8.4e-3 and 8.9e-3 kohm/um for its
 timing and drop analyses.
 
