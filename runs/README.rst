@@ -121,4 +121,15 @@ the stage does not give.
      - 0
      - 80,495
 
+   * - pe-signoff-2
+     - f266501
+     - PE
+     - rebuild, GDS and sign-off
+     - +49.2
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 9,673
+
 The records of these runs follow in this folder, one file a run.
