@@ -567,19 +567,20 @@ keeps its M4 pins on track. The width is the area over that height, rounded
 to the 0.054 um site. The die adds 2.16 um on every side. The floorplan
 script sizes the core in this way from each netlist.
 
-The outline of the first synthesized netlist is given below.
+The outline of the netlist at the RTL freeze, as the flow built it at
+commit 78ad1c6, is given below.
 
 ==============================  ==========================================
 Quantity                        Value
 ==============================  ==========================================
-Cells of the netlist            21,754 cells, 3,575 um2
+Cells of the netlist            24,583 cells, 4,066 um2
 Macros                          4 x 702.2 + 1 x 1,556.1 = 4,365 um2
-Core                            121.662 x 123.120 um (14,979 um2)
-Die                             125.982 x 127.440 um
-Core height over width          1.012
+Core                            126.954 x 125.280 um (15,905 um2)
+Die                             131.274 x 129.600 um
+Core height over width          0.987
 Starting utilization            53.0%
-Placed utilization              57.9% (scan flops, taps, port buffers and
-                                repair included)
+Routed utilization              61% (scan flops, taps, the clock tree, port
+                                buffers and repair included)
 ==============================  ==========================================
 
 8.2 Partition memories
@@ -590,17 +591,17 @@ unflipped outline, on M4. A memory whose pins must face east is mirrored
 about its vertical axis (``MY``). The staging banks are taken west to east
 in the order of their instance names.
 
-The memory places of the first netlist are listed below. Positions are the
+The memory places of the netlist at the RTL freeze are listed below. Positions are the
 lower-left corners in the partition's coordinates.
 
 ===============  ===============  ===========  =================  =========
 Memory           Master           Orientation  Position (um)      Pins face
 ===============  ===============  ===========  =================  =========
-staging slice 0  fakeram_256x64   MY           (2.160, 83.280)    east
-staging slice 1  fakeram_256x64   R0           (28.880, 83.280)   west
-staging slice 2  fakeram_256x64   MY           (80.382, 83.280)   east
-staging slice 3  fakeram_256x64   R0           (107.102, 83.280)  west
-run-head buffer  fakeram7_64x256  MY           (2.160, 17.280)    east
+staging slice 0  fakeram_256x64   MY           (2.160, 85.440)    east
+staging slice 1  fakeram_256x64   R0           (28.880, 85.440)   west
+staging slice 2  fakeram_256x64   MY           (85.674, 85.440)   east
+staging slice 3  fakeram_256x64   R0           (112.394, 85.440)  west
+run-head buffer  fakeram7_64x256  MY           (2.160, 19.440)    east
 ===============  ===============  ===========  =================  =========
 
 The staging banks stand flush with the north edge in two mirrored pairs,
@@ -614,12 +615,12 @@ sample the banks.
 
 The run-head buffer stands on the west edge, pins east toward the merge
 logic. It is centred in the height that the staging banks leave, rounded
-down to 2.16 um, which leaves 15.12 um of rows south of it and 19.20 um
+down to 2.16 um, which leaves 17.28 um of rows south of it and 19.20 um
 north of it. Both gaps hold full rows with their own taps.
 
-A keep-out of 1.08 um (4 rows) surrounds every macro. No row is made in it,
-so no cell is placed there, and a pin channel of 10.0 um keeps 7.84 um of
-rows.
+In the partition a keep-out of 1.08 um (4 rows) surrounds every macro. No
+row is made in it, so no cell is placed there, and a pin channel of 10.0 um
+keeps 7.84 um of rows.
 
 The staging read goes into its register in the same cycle as the macro's
 output. Of the 1,000 ps period, 30 ps of uncertainty, 40 ps of setup and
@@ -633,7 +634,7 @@ taken about 50 ps early at the clock tree, come out of that margin.
 ------------------
 
 Every one of the 1,181 ports lies on the south edge within its middle 80%,
-from 12.60 to 113.38 um. Pins are on M3 and M5, at least two tracks apart,
+from 13.16 to 118.09 um. Pins are on M3 and M5, at least two tracks apart,
 which gives 8,686 places. Their order along the edge follows the logic
 behind them.
 
@@ -650,32 +651,38 @@ The top's outline with the partition above is given below.
 ==============================  ==========================================
 Quantity                        Value
 ==============================  ==========================================
-Partition die                   125.982 x 127.440 um
-Core                            533.952 x 265.680 um
-Die                             538.272 x 270.000 um
+Partition die                   131.274 x 129.600 um
+Core                            555.498 x 276.480 um
+Die                             559.818 x 280.800 um
 Die width over height           1.994
-Channels between partitions     10.0 um (limit 12 um)
-Strip south of the partitions   138.24 um high
+Channels between partitions     10.134 um (limit 12 um)
+Strip south of the partitions   146.88 um high
 ==============================  ==========================================
 
 The partitions ``u_pe0`` to ``u_pe3`` stand from west to east in one row,
 all in ``R0``, flush with the north edge of the core, at x = 2.160,
-138.142, 274.124 and 410.106 um and y = 140.400 um. No signal passes
+143.568, 284.976 and 426.384 um and y = 149.040 um. Their pitch of
+141.408 um is a multiple of 0.144 um, which keeps every copy's M3 and M5
+pins on the top's tracks. No signal passes
 between neighbours, so the channels carry only the top's grid and rows of
 spare cells.
 
 The read buffer's eight register files stand in four mirrored pairs at the
-centre of the strip, from x = 196.722 to 341.602 um and y = 54.000 to
-87.600 um. Each pair shares a pin channel of 12.0 um for its 420 signal
+centre of the strip, from x = 207.448 to 352.352 um and y = 58.320 to
+91.920 um. Each pair shares a pin channel of 12.0 um for its 420 signal
 pins, which need about 9 um of M3 and M5 tracks, and neighbouring pairs
 stand 10 um apart. The files stand midway between the R data pins on the
 south edge and the partitions' read data pins, and the distribution
 register at the centre reaches the far end of ``u_pe0`` over about 300 um.
 
+At the top a keep-out of 2.16 um (8 rows) surrounds every macro, the
+partitions included, so that fewer cells crowd the register files' pin
+channels and the band under the partitions' pins, where the routes meet.
+
 The buffer port (``m_axi_*``, ``clk``, ``rst_n``, 1,217 pins) lies in the
-middle 50% of the south edge, from 134.57 to 403.70 um. The control port,
+middle 50% of the south edge, from 139.98 to 371.92 um. The control port,
 the interrupt, the control clock and reset and the scan ports (188 pins)
-lie on the west edge below the partition row, from 2.16 to 140.40 um. The
+lie on the west edge below the partition row, from 2.22 to 149.00 um. The
 control registers and queues are placed at the west end, next to their
 pins.
 
@@ -683,7 +690,10 @@ Every net into the partitions' pins crosses the band of the strip just
 below them, so the top's global placement weighs congestion. Without that,
 11% of the top's area asked for more tracks than detailed routing can
 fill, up to 156% at the partitions' pin edges. With it the share is 7%, up
-to 120%, and global routing ends without overflow.
+to 120%. Global routing ends with at most a few overflowed edges (2 in the
+build of commit 78ad1c6), each one track at a column where the rails' via
+stacks meet the M5 straps; the layout stage allows 12, and detailed
+routing closes them.
 
 8.5 Layers and scan order
 -------------------------
@@ -808,18 +818,21 @@ arrays above M6 break the cut spacing rules. The first grid joined M9 to M6
 by via stacks alone; its M7 landings took the M9 straps' 1.6 um width,
 over the 640 nm limit of M7, and its V6 bars stood 34 nm apart, against
 45 nm, so the first whole sign-off of the top read 1,074 and 12,088
-markers of the two rules. The platform gives M8 and M9
-no resistance, so the flow sets them to 8.4e-3 and 8.9e-3 kohm/um for its
-timing and drop analyses.
+markers of the two rules. The platform gives M8 and M9 no resistance, so
+the flow sets them to 8.4e-3 and 8.9e-3 kohm/um for its timing and drop
+analyses.
 
-The strip is denser than the partition, because the top holds 34,380
-cells and 15,426 flops, against the 14,000 cells of the estimate, and each
+The strip is denser than the partition, because the top holds 34,624
+cells and 16,077 flops at synthesis, against the 14,000 cells of the
+estimate, and each
 register file draws its 3 mW from 8.36 um of width. The first grid, with
 M6 at 10.8 um, M8 and M9 at 21.6 um and register-file straps at 5.4 um,
 dropped 3.0% in the placed top. Halving the M8 and M9 pitch gave 2.1%,
 register-file straps at 2.7 um gave 2.5% on their own, and M6 at 5.4 um
 with them gave the grid above.
 
+The figures below come from the placed top before the grid had its M7
+straps; sign-off's own analysis of the routed top stands in its run record.
 The placed top was analysed with 45 mW for every partition (30 mW of
 cells and 15 mW of memories at the design point), 3 mW for every register
 file and the placed power estimate of the top's own cells (default
@@ -862,6 +875,18 @@ final             fill, checks, DEF, netlist, parasitics, GDS          ``flow/fi
 The partition is built first. Its abstract (LEF and one Liberty view for
 each corner, each written in a session with that corner alone) is then
 used at the top.
+
+At the top, the ``clk`` tree reaches each partition's clock pin so that the
+partition's latest internal branch (the views' maximum clock tree path,
+316 ps at SS; the earliest is 233 ps) meets the top's registers. The
+partitions' registers therefore arrive on average 20 to 50 ps ahead of the
+top's. Flat timing takes the buffer port's clock reference from every
+register, the partitions' included, and so puts it about 23 ps earlier
+than the top's own timing does. Each hold repair of the top holds the
+buffer port's inputs and ``rst_n`` 25 ps earlier than their constraints, so
+that both views meet hold. The top's ECO keeps 12 ps of hold and 8 ps of
+setup in hand, for the difference between the flow's extraction and
+sign-off's.
 
 11. Sign-off
 ============
