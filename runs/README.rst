@@ -131,5 +131,25 @@ the stage does not give.
      - 0
      - 0
      - 9,673
+   * - top-route-2
+     - 78ad1c6
+     - top
+     - rebuild to GDS, flat timing
+     - +21.4
+     - 0
+     - +12.1
+     - 2
+     - 0
+     - 80,502
+   * - top-signoff-1
+     - 78ad1c6
+     - top
+     - sign-off, idle power
+     - +32.9
+     - 0
+     - +8.2
+     - \-
+     - 0
+     - \-
 
 The records of these runs follow in this folder, one file a run.
