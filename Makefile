@@ -36,7 +36,7 @@ PE_ABSTRACT_FROM := final
         equiv-pe-placed equiv-top ci ci-flow ci-function-pe ci-function-top ci-early-pe \
         ci-early-top ci-floorplan signoff clean design-files FORCE \
         checks xcheck scan-shift-pe scan-shift-top vt-share gated-share withdrawn flat-timing \
-        idle-power idle-power-pe idle-power-top
+        idle-power idle-power-pe idle-power-top floorplan-check
 
 all: place-pe
 
@@ -277,7 +277,14 @@ ci-floorplan: build/$(PE)/$(CI_STAGE).odb
 # Project checks of the targets that sign-off does not measure
 # ---------------------------------------------------------------------------
 
-checks: xcheck scan-shift-pe scan-shift-top vt-share gated-share withdrawn flat-timing idle-power
+checks: xcheck scan-shift-pe scan-shift-top vt-share gated-share withdrawn flat-timing idle-power \
+        floorplan-check
+
+# Outline, utilization, aspect, channels, keep-outs, pins, layers and scan
+# stitch of each routed level
+floorplan-check: build/$(PE)/final.odb build/$(TOP)/final.odb
+	python3 flow/check_floorplan.py $(PE) --build build/$(PE) --stage final --tech $(TECH_DIR)
+	python3 flow/check_floorplan.py $(TOP) --build build/$(TOP) --stage final --tech $(TECH_DIR)
 
 xcheck:
 	SIM_RUN='$(SIM_RUN)' tools/xcheck.sh

@@ -22,7 +22,9 @@ class CheckError(Exception):
 # Settings (Tcl: set NAME VALUE, values may be braced lists)
 # ---------------------------------------------------------------------------
 
-def tcl_words(text, where):
+def tcl_words(text, where, literal=False):
+    """Words of a Tcl script or, with literal, of a braced list, in which
+    brackets, dollars and quotes stand for themselves."""
     words = []
     i = 0
     while i < len(text):
@@ -42,7 +44,7 @@ def tcl_words(text, where):
         else:
             j = i
             while j < len(text) and not text[j].isspace():
-                if text[j] in "[]$\"\\;":
+                if not literal and text[j] in "[]$\"\\;":
                     raise CheckError(f"{where}: unparsed word near '{text[i:j + 8]}'")
                 j += 1
             words.append(("word", text[i:j]))
@@ -52,7 +54,7 @@ def tcl_words(text, where):
 
 def tcl_list(text, where):
     return [value if kind == "word" else tcl_list(value, where)
-            for kind, value in tcl_words(text, where)]
+            for kind, value in tcl_words(text, where, literal=True)]
 
 
 def read_settings(path):
@@ -416,6 +418,8 @@ def cell_area(design, masters, units, taps):
         if master is None:
             raise CheckError(f"no LEF for master {component['master']}")
         area = master["size"][0] * master["size"][1]
+        if component["master"].startswith("FILLER"):
+            continue
         if master["class"].startswith("BLOCK"):
             macro += area
         elif taps or "WELLTAP" not in master["class"]:
@@ -457,7 +461,7 @@ def check_outline(report, settings, design, start, masters, units):
     std_placed, macro_placed = cell_area(design, masters, units, taps=True)
     placed_utilization = 100.0 * (std_placed + macro_placed) / (width * height)
     report.note(f"core {width:.3f} x {height:.3f} um, die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
-    report.note(f"placed utilization {placed_utilization:.1f}% (cells, taps, buffers and macros)")
+    report.note(f"placed utilization {placed_utilization:.1f}% (cells, taps, buffers and macros; fill left out)")
 
     if setting(settings, "level") == "partition":
         target = 100.0 * number(settings, "core_utilization")
@@ -792,6 +796,8 @@ def scan_out_source(netlist, port):
 # Main
 # ---------------------------------------------------------------------------
 
+ROUTED_STAGES = ("cts", "route", "eco", "final")
+
 def main():
     environment = os.environ
     parser = argparse.ArgumentParser(description="Checks a placed level against its floorplan and scan targets.")
@@ -848,7 +854,9 @@ def main():
         print("layers")
         check_layers(report, settings, design, limits)
         print("scan")
-        check_scan(report, settings, design, masters, build / "scan_chains.txt")
+        # From the clock tree on, the chains follow the tree stage's order
+        chains = "scan_chains.cts.txt" if arguments.stage in ROUTED_STAGES else "scan_chains.txt"
+        check_scan(report, settings, design, masters, build / chains)
     except (CheckError, OSError, KeyError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
         print(f"check_floorplan: FAIL, cannot check: {error}")
         return 1

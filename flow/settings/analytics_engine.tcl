@@ -37,7 +37,7 @@ set read_buffer_pair_space 10.0
 
 # Pin columns halfway between the M5 tracks (pitch, offset), found by one pin
 set read_buffer_pin_track  {0.048 0.012}
-set read_buffer_pin        wdata_in[0]
+set read_buffer_pin        {wdata_in[0]}
 
 set pin_channel_floor 8.0
 
