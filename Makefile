@@ -32,7 +32,7 @@ CI_STAGE := detail_place
 # can start from an earlier one (make place-top PE_ABSTRACT_FROM=detail_place)
 PE_ABSTRACT_FROM := final
 
-.PHONY: all tech synth-pe synth-top place-pe place-top abstract-pe equiv-pe pictures \
+.PHONY: all tech synth-pe synth-top place-pe place-top abstract-pe abstract-top equiv-pe pictures \
         equiv-pe-placed equiv-top ci ci-flow ci-function-pe ci-function-top ci-early-pe \
         ci-early-top ci-floorplan signoff clean design-files FORCE \
         checks xcheck scan-shift-pe scan-shift-top vt-share gated-share withdrawn flat-timing \
@@ -196,6 +196,33 @@ $(foreach corner,ss tt ff,$(eval $(call abstract_view,$(corner))))
 
 abstract-pe: $(PE_VIEWS)
 
+# Hand-off views of the engine: the routed top's LEF and one timing view for
+# each corner, each written in a session of its own, from the final stage
+TOP_VIEWS := $(foreach corner,ss tt ff,build/$(TOP)/abstract/$(TOP).$(corner).lib) \
+             build/$(TOP)/abstract/$(TOP).lef
+
+top_view_files_ss = build/$(TOP)/abstract/$(TOP).lef build/$(TOP)/abstract/$(TOP).ss.lib
+top_view_files_tt = build/$(TOP)/abstract/$(TOP).tt.lib
+top_view_files_ff = build/$(TOP)/abstract/$(TOP).ff.lib
+
+# $(call top_view,CORNER)
+define top_view
+$(call stamp,abstract-$(1)-$(TOP),build/$(TOP)/final.odb flow/abstract.tcl \
+    flow/common.tcl flow/settings/$(TOP).tcl constraints/$(TOP).func.sdc $(TECH_DIR)/tech.tcl \
+    $(PE_VIEWS),'$$(PNR_VERSION)' $(THREADS) final)
+
+$(top_view_files_$(1)) &: $(STAMPS)/abstract-$(1)-$(TOP).sha
+	@mkdir -p build/$(TOP)/abstract build/$(TOP)/logs
+	DESIGN=$(TOP) BUILD_DIR=build/$(TOP) TECH_DIR=$(TECH_DIR) THREADS=$(THREADS) \
+	SDC_FILE=constraints/$(TOP).func.sdc CORNER=$(1) ABSTRACT_FROM=final \
+	    $$(PNR_RUN) flow/abstract.tcl > build/$(TOP)/logs/abstract_$(1).log 2>&1 \
+	    || { tail -30 build/$(TOP)/logs/abstract_$(1).log; exit 1; }
+endef
+
+$(foreach corner,ss tt ff,$(eval $(call top_view,$(corner))))
+
+abstract-top: $(TOP_VIEWS)
+
 # ---------------------------------------------------------------------------
 # Equivalence with the RTL
 # ---------------------------------------------------------------------------
@@ -337,7 +364,7 @@ build/flat/%.rpt: build/$(TOP)/final.odb build/$(PE)/final.odb scripts/flat_timi
 
 # Every level to GDS, then the full sign-off, partition first
 signoff: build/$(PE)/final.odb build/$(PE)/equiv/final/PASS $(PE_VIEWS) \
-         build/$(TOP)/final.odb build/$(TOP)/equiv/final/PASS
+         build/$(TOP)/final.odb build/$(TOP)/equiv/final/PASS $(TOP_VIEWS)
 	scripts/check_withdrawn.sh
 	signoff run signoff/$(PE).toml
 	signoff run signoff/$(TOP).toml

@@ -15,18 +15,40 @@ are built by ``make`` from this repository and the installed ASAP7 kit.
 
 The hand-off views are listed below.
 
-===================  ================================================  ==================================
-View                 File                                              Made by
-===================  ================================================  ==================================
-GDS                  ``build/analytics_engine/final.gds``              ``make signoff``
-LEF abstract         ``build/analytics_engine/abstract/*.lef``         ``make signoff``
-Liberty, per corner  ``build/analytics_engine/abstract/*.lib``         ``make signoff``
-Netlist              ``build/analytics_engine/final.v``                ``make signoff``
-Parasitics           ``build/analytics_engine/final.<corner>.spef``    ``make signoff``
-Constraints          ``constraints/analytics_engine.func.sdc``,
-                     ``constraints/analytics_engine.shift.sdc``        in the repository
-Memory list          ``build/tech/memories.txt``                       ``make tech``
-===================  ================================================  ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - View
+     - File
+     - Made by
+   * - GDS
+     - ``build/analytics_engine/final.gds``
+     - ``make signoff``
+   * - LEF abstract
+     - ``build/analytics_engine/abstract/analytics_engine.lef``
+     - ``make abstract-top``, ``make signoff``
+   * - Liberty, per corner
+     - ``build/analytics_engine/abstract/analytics_engine.<c>.lib``
+     - ``make abstract-top``, ``make signoff``
+   * - Netlist
+     - ``build/analytics_engine/final.v``
+     - ``make signoff``
+   * - Parasitics
+     - ``build/analytics_engine/parasitics/final.<c>.spef``
+     - ``make signoff``
+   * - Constraints
+     - ``constraints/analytics_engine.func.sdc``, ``constraints/analytics_engine.shift.sdc``
+     - in the repository
+   * - Memory list
+     - ``build/tech/memories.txt``
+     - ``make tech``
+
+``<c>`` is the corner: ``ss``, ``tt`` or ``ff``. The engine's Liberty views
+are written from the routed top with its extracted parasitics, one corner
+a session, from the functional SDC without its driving cells. At SS they
+give a clock tree path of 400 to 537 ps from ``clk`` to the registers
+(build of commit 78ad1c6).
 
 The partition's own views (``build/analytics_pe/abstract/``) are the ones
 that the top was built and timed with. Each Liberty view is written in a
@@ -63,8 +85,9 @@ buffer controller, which drives and samples it with 400 ps of the cycle.
 The control port, the interrupt, ``ctrl_clk``, ``ctrl_rst_n`` and the scan
 ports sit on the west edge, with 1.0 ns of the cycle outside the block.
 
-Signals route on M1 to M7 inside the block. M8 and M9 carry its power
-mesh, which must be joined to the chip's grid above it. The static drop
+Signals route on M2 to M7 inside the block, beside the grid's M7 straps.
+M8 and M9 carry its power mesh, which must be joined to the chip's grid
+above it. The static drop
 inside the block, the partitions' share included, is budgeted at 3% of the
 supply with 3 mW for every active memory (Section 9 of the plan). The
 chip's grid must deliver the supply to the block's M9 straps within its
@@ -76,6 +99,8 @@ own budget.
 The block has full scan with 36 chains (``scan_in[35:0]``, ``scan_out[35:0]``)
 and a common ``scan_en``. Chains 0 to 31 run through the partitions, 32 to
 34 through the top's ``clk`` flops and 35 through its ``ctrl_clk`` flops. The
-chain list with each flop's position and inversion is written to
-``build/<level>/scan_chains.txt``. Shift runs both clocks at 200 MHz in
+chain list of the routed block, with each flop's position and inversion,
+is ``build/<level>/scan_chains.cts.txt``, in the order that the clock-tree
+stage gave each chain (``scan_chains.txt`` holds the placed order). Shift
+runs both clocks at 200 MHz in
 phase. Every clock gate is opened by ``scan_en`` through its test enable.
