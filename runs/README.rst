@@ -147,7 +147,7 @@ the stage does not give.
      - sign-off, idle power
      - +32.9
      - 0
-     - +8.2
+     - +6.4
      - \-
      - 0
      - \-

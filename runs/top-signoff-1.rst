@@ -8,10 +8,11 @@ Run top-signoff-1
 
 The whole sign-off run of the top (``signoff run
 signoff/analytics_engine.toml -j 8 --record``) was made on the layout of
-top-route-2 (commit 78ad1c6), with the partition of pe-signoff-2. Its
+top-route-2 (commit 78ad1c6), with the partition of pe-signoff-2 (its rebuild, see below). Its
 check lines are in ``signoff/reports/analytics_engine.txt``.
 
-The checks listed below passed.
+The run ended in SIGNOFF FAIL, with 25 checks passed and four failed. The
+checks listed below passed.
 
 ===========  ==============================================================
 Check        Result
@@ -28,30 +29,45 @@ mutants      2 of 2
 grid         7 of 7
 lvs          7 of 7: metal and vias traced to the cells' and the
              partitions' pins
-drc          the deck's rules pass in 325 of the die's 1,624 windows, the M7
-             and V6 rules of the grid included
 parasitics   3 of 3
 electrical   13 of 13
-slack        36 of 36: setup +32.9 ps at SS, hold +8.2 ps at FF, in both
-             modes
+slack        36 of 36: setup +32.9 ps at SS (func), hold +6.4 ps at FF
+             (shift) and +8.1 ps at FF (func)
 corners      11 of 11
 placement    4 of 4
 macros       11 of 11
+exceptions   3 of 3
+constrained  19 of 19
+clocks       16 of 16: latency 538.5 ps, skew 25.9 ps, port registers
+             within 12.9 ps
+sdc          21 of 21
+power        4 of 4: 66.0 mW over the workload run (55.1 mW memories, at
+             the specification's 3 mW a macro)
+ir           2 of 2: 1.27% (8.86 mV) static drop against the top's 2.0%,
+             fed over the M9 pin shapes
+routing      6 of 6
+goals        1 of 1
 ===========  ==============================================================
 
-Three checks failed, each on one item only: structure, crossings and DRC
-found nothing under the pending rows that named their misses in
+Four checks failed. Structure, crossings and DRC each failed on one item
+only: they found nothing under the pending rows that named their misses in
 top-route-1's run (the unlisted constant outputs and unread inputs, the
 scan inputs into the partitions, and the grid's M7 and V6 markers). Those
-misses are answered by the configuration's entries and the new grid, and
-the rows were removed. The run's other checks had not reported when this
-record was written; a second whole run with the corrected pending list was
-started on the same layout.
+misses are answered by the configuration's entries and the new grid, so
+the rows were removed. DRC's own items passed, the deck's rules clean in
+325 of the die's 1,624 windows, the grid's M7 and V6 rules included.
+Levels failed because no run of the partition had judged its GDS as it
+then stood: the tree stage's shared script had changed after pe-signoff-2,
+and the partition's rebuild, equal in DEF, netlist and views, wrote a GDS
+that differs in the dates it carries. The partition's whole run was made
+again on that GDS (pe-signoff-3), and a second whole run of the top with
+the corrected pending list on the same layout (top-signoff-2).
 
 Setup at SS is worst on the buffer port's inputs: ``m_axi_wready`` into
 the write engine's response room (+32.9 ps) and ``m_axi_arready`` into the
-read buffer's room (+43.0 ps). Hold at FF is worst inside the core, from
-the read buffer's row heads into the read engine's FIFO levels (+8.2 ps).
+read buffer's room (+43.0 ps). Functional hold at FF is worst inside the
+core, from the read buffer's row heads into the read engine's FIFO levels
+(+8.1 ps).
 
 Idle power. Sign-off's power check ran on the bench's two windows through
 ``signoff/analytics_engine-load.toml`` and ``-idle.toml`` (``--only power``
