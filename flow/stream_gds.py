@@ -67,8 +67,12 @@ for index in top.each_child_cell():
 if empty:
     sys.exit("stream_gds: no layout for " + " ".join(sorted(empty)))
 
+# No dates in the library and structure headers, so that the same layout
+# always streams to the same GDS, and a level's sign-off run, which knows
+# the GDS by its content, stays tied to every rebuild of it
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(out_file, save)
 print(f"stream_gds: {top.name} written to {out_file}, black boxes: {' '.join(sorted(black)) or 'none'}")
