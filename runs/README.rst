@@ -131,6 +131,16 @@ the stage does not give.
      - 0
      - 0
      - 9,673
+   * - pe-signoff-3
+     - 78ad1c6
+     - PE
+     - sign-off on the rewritten GDS
+     - +49.2
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 9,673
    * - top-route-2
      - 78ad1c6
      - top

@@ -40,3 +40,10 @@ Timed endpoints                        33,268
 
 The flow's own final report gave setup +29.8 ps and hold +6.0 ps at FF on
 its extraction, against sign-off's +49.2 and +6.8 ps.
+
+Run pe-signoff-3. That rebuild from the clock tree wrote the partition's
+GDS again, with new dates in its headers, and the top's levels check then
+found no partition run on that GDS. The whole sign-off run was made again
+on it (``signoff run signoff/analytics_pe.toml -j 4 --record``) and ended
+in SIGNOFF PASS with the same 27 checks and the same figures. The GDS is
+now streamed without dates.
