@@ -161,5 +161,17 @@ the stage does not give.
      - \-
      - 0
      - \-
+   * - top-signoff-2
+     - 78ad1c6
+     - top
+     - sign-off, unfinished at landing
+     - +32.9
+     - 0
+     - \-
+     - \-
+     - 0
+     - \-
 
-The records of these runs follow in this folder, one file a run.
+The records of these runs follow in this folder, one file a run;
+top-signoff-2 is recorded with top-signoff-1 and pe-signoff-3 with
+pe-signoff-2.

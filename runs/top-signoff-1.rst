@@ -96,3 +96,15 @@ while a task, a request or a completion is in flight, which is an RTL
 change after freeze. With the partition's own figures (0.339 mW idle
 against 3.605 mW, pe-signoff-1, on the same layout), the whole engine
 stands at about 5.09 against 28.44 mW, 17.9%. Both are listed as missed.
+
+Run top-signoff-2. A second whole run of the top
+(``signoff run signoff/analytics_engine.toml -j 10 --record --out
+build/signoff/analytics_engine.2``) was started on the same layout with
+the corrected pending list, while the first was still in its timing
+audits. When this record was last written it had passed lock, size,
+design, structure, bench, coverage, equiv, rtl, crossings, placement,
+gatesim, mutants, power, lvs, DRC (3 of 3, now with no pending row), grid,
+electrical, parasitics, slack, corners and IR, and was running its timing
+audits, after which its routing, clocks, exceptions, constraints and
+levels checks follow. Its check lines are in the same report excerpt. The
+engine is not signed off until such a run ends in SIGNOFF PASS.
