@@ -32,7 +32,7 @@ CI_STAGE := detail_place
 # can start from an earlier one (make place-top PE_ABSTRACT_FROM=detail_place)
 PE_ABSTRACT_FROM := final
 
-.PHONY: all tech synth-pe synth-top place-pe place-top abstract-pe abstract-top equiv-pe pictures \
+.PHONY: clock-report all tech synth-pe synth-top place-pe place-top abstract-pe abstract-top equiv-pe pictures \
         equiv-pe-placed equiv-top ci ci-flow ci-function-pe ci-function-top ci-early-pe \
         ci-early-top ci-floorplan signoff clean design-files FORCE \
         checks xcheck scan-shift-pe scan-shift-top vt-share gated-share withdrawn flat-timing \
@@ -343,6 +343,17 @@ idle-power-pe idle-power-top: idle-power-%:
 	signoff run signoff/$(LEVEL_$*)-idle.toml --only power --out $(SIGNOFF_OUT)/$(LEVEL_$*)-idle
 	python3 scripts/idle_power.py $(LEVEL_$*) $(SIGNOFF_OUT)/$(LEVEL_$*)-load/report.json \
 	    $(SIGNOFF_OUT)/$(LEVEL_$*)-idle/report.json
+
+# Clock tree above the clock gates of each routed level, by master, level
+# and sink, with the ungated flops by module (a report, not a check)
+clock-report: build/reports/clock_tree.$(PE).txt build/reports/clock_tree.$(TOP).txt
+
+build/reports/clock_tree.%.txt: build/%/final.odb scripts/clock_tree_report.tcl
+	@mkdir -p build/reports
+	REPORT_DESIGN=$* REPORT_INPUT=$< $(PNR_RUN) scripts/clock_tree_report.tcl > $@.log 2>&1 \
+	    || { tail -5 $@.log; exit 1; }
+	grep -h -e "^CLOCK" -e "^  " $@.log > $@
+	cat $@
 
 # Flat timing of the whole engine, each partition copy with its own
 # parasitics, in both modes at SS and FF
