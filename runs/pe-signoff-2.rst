@@ -47,3 +47,16 @@ found no partition run on that GDS. The whole sign-off run was made again
 on it (``signoff run signoff/analytics_pe.toml -j 4 --record``) and ended
 in SIGNOFF PASS with the same 27 checks and the same figures. The GDS is
 now streamed without dates.
+
+Run pe-signoff-4. The GDS of pe-signoff-3 still carried the dates of its
+streaming, since the final stage had not run again after the change to the
+GDS writer. The next ``make`` reran the final stage on the same routed
+database (the stage's inputs had changed in that script alone) and wrote a
+GDS without dates, equal to the last in DEF and netlist. The whole
+sign-off run was made on it (``signoff run signoff/analytics_pe.toml -j 12
+--record``, 767 s) and ended in SIGNOFF PASS with the same 27 checks and
+figures: setup +49.2 ps, hold +6.8 ps, 24,583 cells, 25.9 mW over the
+workload run. The mutant check left the four survivors named in the
+testbench's plan, section 5. The idle share was measured again on this
+layout (``make idle-power-pe``): 0.339 mW idle against 3.605 mW at full
+load, 9.4%, as in pe-signoff-1.

@@ -11,7 +11,7 @@ analytics_engine,excepted_endpoints,72
 analytics_engine,exceptions,4
 analytics_engine,hold_slack_ns,0.006401
 analytics_engine,period_ns,1
-analytics_engine,power_mw,65.975
+analytics_engine,power_mw,169.726
 analytics_engine,setup_slack_ns,0.032928
 analytics_engine,synth_cells,34624
 analytics_engine,timed_endpoints,74304
