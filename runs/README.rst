@@ -171,6 +171,16 @@ the stage does not give.
      - \-
      - 0
      - \-
+   * - bench-3
+     - fb028a0
+     - PE, top
+     - mutant and coverage checks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 The records of these runs follow in this folder, one file a run;
 top-signoff-2 is recorded with top-signoff-1 and pe-signoff-3 with
