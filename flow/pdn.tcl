@@ -79,6 +79,11 @@ add_pdn_connect -grid memories -layers {M5 M6}
 if {[llength $block_masters]} {
     define_pdn_grid -name blocks -macro -cells $block_masters -voltage_domains CORE \
         -halo {0 0 0 0} -grid_over_pg_pins
+    foreach strap $block_straps {
+        lassign $strap layer width spacing pitch offset
+        add_pdn_stripe -grid blocks -layer $layer -width $width -spacing $spacing \
+            -pitch $pitch -offset $offset
+    }
     foreach connect $block_connects {
         lassign $connect lower upper cut_pitch
         add_pdn_connect -grid blocks -layers [list $lower $upper] -cut_pitch $cut_pitch

@@ -92,10 +92,18 @@ set grid_connects {
 # Each register file draws its 3 mW from 8.36 um of width
 set macro_strap      {M5    0.120  0.072     2.70  0.540}
 
-# Block supply pins on M6, reached from M9 through landings on M7 and M8
+# Block supply pins on M6, reached from M9 through landings on M7 and M8.
+# Sign-off draws a block's current at its centre column, on each M6 pin, so
+# the M7 straps over the blocks run at half the core's pitch, VDD and VSS
+# 2.7 um apart, to shorten the current's path along the pins.
 set block_supply_layer M6
+#                    layer  width  spacing  pitch  offset
+set block_straps {
+                     {M7    0.544  2.156     5.40  0.000}
+}
 set block_connects {
                      {M6    M7     {0.34 0.08}}
+                     {M7    M8     0.114}
 }
 
 # The platform gives M8 and M9 no resistance; values of the extraction rules
