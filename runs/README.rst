@@ -171,8 +171,28 @@ the stage does not give.
      - \-
      - 0
      - \-
+   * - pe-signoff-4
+     - 05b6e54
+     - PE
+     - sign-off on the GDS without dates
+     - +49.2
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 9,673
+   * - top-signoff-3
+     - 05b6e54
+     - top
+     - sign-off, failed on IR
+     - +32.9
+     - 0
+     - +6.4
+     - \-
+     - 0
+     - \-
    * - bench-3
-     - fb028a0
+     - eb78172
      - PE, top
      - mutant and coverage checks
      - \-
@@ -181,7 +201,17 @@ the stage does not give.
      - \-
      - \-
      - \-
+   * - top-route-3
+     - abfcb0e
+     - top
+     - rebuild from the grid, half-pitch M7 over the partitions
+     - +14.9
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - \-
 
 The records of these runs follow in this folder, one file a run;
-top-signoff-2 is recorded with top-signoff-1 and pe-signoff-3 with
-pe-signoff-2.
+top-signoff-2 is recorded with top-signoff-1, pe-signoff-3 and pe-signoff-4
+with pe-signoff-2, and top-route-3 with top-signoff-3.
