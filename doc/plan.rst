@@ -431,16 +431,24 @@ read buffer, distributor, write engine and queue entries. Idle standard-cell
 power (clock running, no task queued) must be at most 15% of full-load
 standard-cell power.
 
-The top as built misses that share (26.6%, run top-signoff-1), because no
-gate stands near its root. On the routed layout of commit 78ad1c6 the clock
-report (``make clock-report``) counts 290 buffers on ``clk`` above the
-top's 250 clock gates and 62 on ``ctrl_clk`` above 104. Of the ``clk``
-buffers, 129 serve only the 932 ungated flops, most of them in the
+The top as built misses that share (27.7%, run checks-1), because no
+gate stands near its root. On the routed layout of commit abfcb0e the clock
+report (``make clock-report``) counts 273 buffers on ``clk`` above the
+top's 250 clock gates and 59 on ``ctrl_clk`` above 104. Of the ``clk``
+buffers, 120 serve only the 932 ungated flops, most of them in the
 completion tracker (337) and the read buffer's request tables (336). The
 partitions' clock pins branch off at level 4, and the gates sit at levels
-9 to 13. Meeting the share needs a root gate at the top, as in the PE,
+9 to 15. Meeting the share needs a root gate at the top, as in the PE,
 enabled while a task, a read, a write or a completion is in flight, with
 those flops behind it.
+
+Such a gate must not delay a task. The dispatcher reads the task queue's
+head from ``ctrl_clk`` registers in the next ``clk`` cycle, so a gate
+woken by a registered copy of that head would dispatch one or two cycles
+late and change the cycle counts that the bench compares with the model.
+The dispatcher, the reset and crossing registers, the timestamp and the
+enable register must therefore stay on the free clock, and the enable must
+rise in the cycle of the dispatch.
 
 7. Interfaces and budgets
 =========================

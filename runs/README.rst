@@ -211,7 +211,38 @@ the stage does not give.
      - 0
      - 0
      - \-
+   * - pe-signoff-6
+     - b1d7240
+     - PE
+     - sign-off on a rebuild from an empty folder
+     - +49.2
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - \-
+   * - top-signoff-4
+     - b1d7240
+     - top
+     - sign-off on a rebuild from an empty folder
+     - +11.5
+     - 0
+     - +7.8
+     - \-
+     - 0
+     - \-
+   * - checks-1
+     - b1d7240
+     - PE, top
+     - project checks, idle power missed at the top
+     - +11.3
+     - 0
+     - +5.2
+     - \-
+     - \-
+     - \-
 
 The records of these runs follow in this folder, one file a run;
 top-signoff-2 is recorded with top-signoff-1, pe-signoff-3 and pe-signoff-4
-with pe-signoff-2, and top-route-3 with top-signoff-3.
+with pe-signoff-2, top-route-3 with top-signoff-3, and pe-signoff-6 and checks-1 with
+top-signoff-4.
