@@ -36,7 +36,7 @@ PE_ABSTRACT_FROM := final
         equiv-pe-placed equiv-top ci ci-flow ci-function-pe ci-function-top ci-early-pe \
         ci-early-top ci-floorplan signoff clean design-files FORCE \
         checks xcheck scan-shift-pe scan-shift-top vt-share gated-share withdrawn flat-timing \
-        idle-power idle-power-pe idle-power-top floorplan-check
+        idle-power idle-power-pe idle-power-top floorplan-check root-gate
 
 all: place-pe
 
@@ -277,7 +277,7 @@ SIGNOFF_OUT := build/signoff
 CI_CHECKS := lock,design,bench,mutants,coverage
 
 ci:
-	$(MAKE) -k -j3 design-files ci-function-pe ci-function-top ci-flow
+	$(MAKE) -k -j3 design-files ci-function-pe ci-function-top ci-flow root-gate
 
 ci-flow:
 	$(MAKE) -k equiv-pe-placed ci-early-pe ci-early-top ci-floorplan
@@ -304,8 +304,8 @@ ci-floorplan: build/$(PE)/$(CI_STAGE).odb
 # Project checks of the targets that sign-off does not measure
 # ---------------------------------------------------------------------------
 
-checks: xcheck scan-shift-pe scan-shift-top vt-share gated-share withdrawn flat-timing idle-power \
-        floorplan-check
+checks: xcheck root-gate scan-shift-pe scan-shift-top vt-share gated-share withdrawn flat-timing \
+        idle-power floorplan-check
 
 # Outline, utilization, aspect, channels, keep-outs, pins, layers and scan
 # stitch of each routed level
@@ -315,6 +315,10 @@ floorplan-check: build/$(PE)/final.odb build/$(TOP)/final.odb
 
 xcheck:
 	SIM_RUN='$(SIM_RUN)' tools/xcheck.sh
+
+# The top's ports with its root clock gate and with the gate held open
+root-gate:
+	scripts/check_root_gate.sh build/checks/root_gate
 
 # Both on the routed layouts, whose chains the clock-tree stage reordered
 scan-shift-pe: build/$(PE)/final.odb

@@ -229,6 +229,42 @@ module analytics_engine (
   );
 
   // ===========================================================================
+  // Root clock gate
+  // ===========================================================================
+
+  // The resets, the dispatcher's PE ready levels, the crossing's phase and
+  // completion valid, and the gate's own enable stay on clk. Every other
+  // core register runs on core_clk, which stops once no task is queued or
+  // running and no request, beat, write or completion is in flight. The
+  // dispatcher takes the queue's head in the first cycle in which it is
+  // valid, so the head itself opens the gate for that cycle's edge; the
+  // units then hold the enable through a register of its own. Every edge
+  // of a reset passes.
+  logic core_clk;
+  logic read_active;
+  logic buffer_active;
+  logic deliver_active;
+  logic write_active;
+  logic track_active;
+  logic core_active_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      core_active_q <= 1'b1;
+    end else begin
+      core_active_q <= head_valid || (|busy) || read_active || buffer_active ||
+                       deliver_active || write_active || track_active;
+    end
+  end
+
+  clock_gate u_core_gate (
+    .clk         (clk),
+    .enable      (core_active_q | head_valid | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (core_clk)
+  );
+
+  // ===========================================================================
   // Crossing between ctrl_clk and clk
   // ===========================================================================
 
@@ -244,6 +280,7 @@ module analytics_engine (
     .CPL_WIDTH (CPL_WIDTH)
   ) u_ctrl_crossing (
     .clk              (clk),
+    .core_clk         (core_clk),
     .ctrl_clk         (ctrl_clk),
     .core_rst_n       (core_rst_n),
     .ctrl_logic_rst_n (ctrl_logic_rst_n),
@@ -271,7 +308,7 @@ module analytics_engine (
   logic [1:0][TASK_WIDTH-1:0] task_word;
 
   timestamp u_timestamp (
-    .clk        (clk),
+    .clk        (core_clk),
     .core_rst_n (core_rst_n),
     .now        (now)
   );
@@ -280,6 +317,7 @@ module analytics_engine (
     .TASK_WIDTH (TASK_WIDTH)
   ) u_dispatcher (
     .clk              (clk),
+    .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
     .scan_en          (scan_en),
     .ctrl_edge        (ctrl_edge),
@@ -335,7 +373,7 @@ module analytics_engine (
   logic                rddata_error;
 
   read_engine u_read_engine (
-    .clk            (clk),
+    .clk            (core_clk),
     .core_rst_n     (core_rst_n),
     .scan_en        (scan_en),
     .busy           (busy),
@@ -354,11 +392,12 @@ module analytics_engine (
     .ar_id          (ar_id),
     .ar_beat_addr   (ar_beat_addr),
     .ar_len         (ar_len),
-    .ar_ready       (m_axi_arready)
+    .ar_ready       (m_axi_arready),
+    .active         (read_active)
   );
 
   read_buffer_ctrl u_read_buffer_ctrl (
-    .clk            (clk),
+    .clk            (core_clk),
     .core_rst_n     (core_rst_n),
     .scan_en        (scan_en),
     .allocate       (allocate),
@@ -379,19 +418,20 @@ module analytics_engine (
     .head_run       (head_run),
     .head_error     (head_error),
     .deliver        (deliver),
-    .deliver_pe     (deliver_pe)
+    .deliver_pe     (deliver_pe),
+    .active         (buffer_active)
   );
 
   // register file clocks run only for an access or in reset
   clock_gate u_rb_write_gate (
-    .clk         (clk),
+    .clk         (core_clk),
     .enable      (rb_write_enable | ~core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (rb_write_clk)
   );
 
   clock_gate u_rb_read_gate (
-    .clk         (clk),
+    .clk         (core_clk),
     .enable      (rb_read_enable | ~core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (rb_read_clk)
@@ -409,7 +449,7 @@ module analytics_engine (
   );
 
   distributor u_distributor (
-    .clk          (clk),
+    .clk          (core_clk),
     .core_rst_n   (core_rst_n),
     .scan_en      (scan_en),
     .filled       (filled),
@@ -424,7 +464,8 @@ module analytics_engine (
     .rddata_valid (rddata_valid),
     .rddata_data  (rddata_data),
     .rddata_run   (rddata_run),
-    .rddata_error (rddata_error)
+    .rddata_error (rddata_error),
+    .active       (deliver_active)
   );
 
   // write path
@@ -457,7 +498,7 @@ module analytics_engine (
   end
 
   write_engine u_write_engine (
-    .clk           (clk),
+    .clk           (core_clk),
     .core_rst_n    (core_rst_n),
     .scan_en       (scan_en),
     .busy          (busy),
@@ -485,11 +526,12 @@ module analytics_engine (
     .b_count       (b_count),
     .b_event       (b_event),
     .b_event_pe    (b_event_pe),
-    .b_event_error (b_event_error)
+    .b_event_error (b_event_error),
+    .active        (write_active)
   );
 
   completion_tracker u_completion_tracker (
-    .clk              (clk),
+    .clk              (core_clk),
     .core_rst_n       (core_rst_n),
     .ctrl_logic_rst_n (ctrl_logic_rst_n),
     .now              (now),
@@ -508,7 +550,8 @@ module analytics_engine (
     .cpl_free         (cpl_free),
     .cpl_post         (cpl_post),
     .cpl_payload      (cpl_payload),
-    .draining         (draining)
+    .draining         (draining),
+    .active           (track_active)
   );
 
   // ===========================================================================

@@ -30,7 +30,10 @@ module completion_tracker (
   input  logic               cpl_free,
   output logic               cpl_post,
   output logic [70:0]        cpl_payload,
-  output logic               draining
+  output logic               draining,
+
+  // a slot holds a task, for the root clock gate
+  output logic               active
 );
 
   localparam logic [2:0] FREE    = 3'd0;
@@ -215,6 +218,16 @@ module completion_tracker (
       draining <= 1'b0;
     end else begin
       draining <= |orphan;
+    end
+  end
+
+  // what the root clock gate must wait for
+  always_comb begin
+    active = draining || (|orphan) || (|post_candidate);
+    for (int s = 0; s < 8; s++) begin
+      if (state[s] != FREE) begin
+        active = 1'b1;
+      end
     end
   end
 

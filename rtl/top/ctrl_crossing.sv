@@ -6,6 +6,7 @@ module ctrl_crossing #(
   parameter int CPL_WIDTH = 71
 ) (
   input  logic                 clk,
+  input  logic                 core_clk,
   input  logic                 ctrl_clk,
   input  logic                 core_rst_n,
   input  logic                 ctrl_logic_rst_n,
@@ -48,8 +49,11 @@ module ctrl_crossing #(
   // because the next ctrl_clk edge samples what it holds then.
   assign ctrl_edge = toggle ^ toggle_seen;
 
-  // dispatch notice, always launched into the second cycle
-  always_ff @(posedge clk) begin
+  // Dispatch notice, always launched into the second cycle. It and the
+  // completion's payload run on the root-gated clock, which a dispatch or
+  // a completion keeps on; the phase and the completion's valid, which
+  // must follow ctrl_clk in every cycle, run on the free clock.
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       notify_valid <= 1'b0;
     end else begin
@@ -57,7 +61,7 @@ module ctrl_crossing #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (dispatch) begin
       notify_pe <= dispatch_pe;
     end
@@ -75,7 +79,7 @@ module ctrl_crossing #(
   end
 
   clock_gate u_payload_gate (
-    .clk         (clk),
+    .clk         (core_clk),
     .enable      (cpl_post | ~core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (payload_clk)

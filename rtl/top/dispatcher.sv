@@ -6,6 +6,7 @@ module dispatcher #(
   parameter int TASK_WIDTH = 272
 ) (
   input  logic                  clk,
+  input  logic                  core_clk,
   input  logic                  core_rst_n,
   input  logic                  scan_en,
 
@@ -34,14 +35,22 @@ module dispatcher #(
   logic [3:0] free;
   logic [3:0] pick;
 
-  // PE levels and pulses, sampled at the boundary
+  // PE levels and pulses, sampled at the boundary. The ready levels are
+  // sampled on the free clock, since a dispatch reads them in the first
+  // cycle of the root clock gate; a PE is done only while it holds a task.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       ready_q <= '0;
-      done_q  <= '0;
     end else begin
       ready_q <= pe_task_ready;
-      done_q  <= pe_done_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      done_q <= '0;
+    end else begin
+      done_q <= pe_done_valid;
     end
   end
 
@@ -69,7 +78,7 @@ module dispatcher #(
   assign dispatch_slot = head_slot;
 
   // busy from dispatch to done
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       busy <= '0;
     end else begin
@@ -77,7 +86,7 @@ module dispatcher #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       task_valid <= '0;
     end else begin
@@ -91,7 +100,7 @@ module dispatcher #(
     logic task_clk;
 
     clock_gate u_task_gate (
-      .clk         (clk),
+      .clk         (core_clk),
       .enable      ((dispatch && pick[2*pair +: 2] != 2'b00) || !core_rst_n),
       .test_enable (scan_en),
       .gated_clk   (task_clk)

@@ -24,11 +24,15 @@ module distributor (
   output logic [3:0]        rddata_valid,
   output logic [511:0]      rddata_data,
   output logic [1:0]        rddata_run,
-  output logic              rddata_error
+  output logic              rddata_error,
+
+  // a beat is on its way or a PE is spaced, for the root clock gate
+  output logic              active
 );
 
   logic [3:0][1:0] spacing;
   logic [3:0]      offered;
+  logic [3:0]      spaced;
   logic [3:0]      grant;
   logic [1:0]      last_pe;
   logic            fetch_valid;
@@ -39,7 +43,8 @@ module distributor (
 
   // a PE is offered its oldest filled entry four cycles after its last beat
   for (genvar p = 0; p < 4; p++) begin : g_offer
-    assign offered[p] = filled[p] && spacing[p] == 2'd0;
+    assign spaced[p]  = spacing[p] != 2'd0;
+    assign offered[p] = filled[p] && !spaced[p];
 
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
@@ -117,5 +122,7 @@ module distributor (
     rddata_run   <= fetch_run;
     rddata_error <= fetch_error;
   end
+
+  assign active = fetch_valid || (|rddata_valid) || (|spaced);
 
 endmodule

@@ -32,7 +32,10 @@ module read_buffer_ctrl (
   output logic [3:0][1:0]   head_run,
   output logic [3:0]        head_error,
   input  logic              deliver,
-  input  logic [1:0]        deliver_pe
+  input  logic [1:0]        deliver_pe,
+
+  // a burst is allocated or a beat is held, for the root clock gate
+  output logic              active
 );
 
   logic       beat_valid;
@@ -43,6 +46,7 @@ module read_buffer_ctrl (
 
   logic [3:0]      found;
   logic [3:0][4:0] place;
+  logic [3:0]      rows_held;
 
   // R beat register
   always_ff @(posedge clk) begin
@@ -125,6 +129,7 @@ module read_buffer_ctrl (
     assign beat_last = run_offset[beat_run] == row_last[match_row];
 
     assign table_full[p] = row_level[3];
+    assign rows_held[p]  = |row_valid;
 
     assign filled[p]     = written[read_count[4:0]];
     assign head_index[p] = read_count[4:0];
@@ -199,5 +204,7 @@ module read_buffer_ctrl (
       end
     end
   end
+
+  assign active = beat_valid || (|rows_held);
 
 endmodule

@@ -28,7 +28,10 @@ module read_engine (
   output logic [3:0]        ar_id,
   output logic [33:0]       ar_beat_addr,
   output logic [3:0]        ar_len,
-  input  logic              ar_ready
+  input  logic              ar_ready,
+
+  // a request is held or in flight, for the root clock gate
+  output logic              active
 );
 
   logic [3:0][33:0] head_addr;
@@ -46,6 +49,7 @@ module read_engine (
   logic [1:0]       last_pe;
   logic             issue;
   logic [3:0]       pop;
+  logic [3:0]       port_busy;
 
   // Per-PE port register and request FIFO of four entries. The port
   // register is clocked through the whole task, so no logic stands between
@@ -118,6 +122,7 @@ module read_engine (
     end
 
     assign nonempty[p]   = level != 3'd0;
+    assign port_busy[p]  = port_valid || nonempty[p];
     assign head_addr[p]  = entry[read_index][33:0];
     assign head_beats[p] = entry[read_index][38:34];
     assign head_run[p]   = entry[read_index][40:39];
@@ -183,6 +188,8 @@ module read_engine (
   assign allocate_pe    = grant_pe;
   assign allocate_run   = head_run[grant_pe];
   assign allocate_beats = head_beats[grant_pe];
+
+  assign active = (|port_busy) || (|second_half) || (|rdreq_credit) || ar_valid;
 
   // AR register
   always_ff @(posedge clk) begin

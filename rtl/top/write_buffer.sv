@@ -28,7 +28,10 @@ module write_buffer (
   input  logic         issue,
 
   output logic [5:0]   alloc_count,
-  output logic [5:0]   issue_count
+  output logic [5:0]   issue_count,
+
+  // a record, a line or a credit is pending, for the root clock gate
+  output logic         active
 );
 
   // Four lines of two record halves hold the eight records that the PE's
@@ -193,5 +196,7 @@ module write_buffer (
       wrreq_credit <= owed != returned;
     end
   end
+
+  assign active = port_valid || alloc_count != issue_count || owed != returned || wrreq_credit;
 
 endmodule

@@ -41,7 +41,10 @@ module write_engine (
   output logic [3:0][5:0]    b_count,
   output logic               b_event,
   output logic [1:0]         b_event_pe,
-  output logic               b_event_error
+  output logic               b_event_error,
+
+  // a write is pending or waits for B, for the root clock gate
+  output logic               active
 );
 
   logic [3:0]         head_ready;
@@ -56,6 +59,7 @@ module write_engine (
   logic               can_load;
   logic               issue;
   logic               data_clk;
+  logic [3:0]         pe_active;
 
   for (genvar p = 0; p < 4; p++) begin : g_pe
     logic [5:0] issue_next;
@@ -81,7 +85,8 @@ module write_engine (
       .head_upper   (head_upper[p]),
       .issue        (issue && grant[p]),
       .alloc_count  (alloc_count[p]),
-      .issue_count  (issue_count[p])
+      .issue_count  (issue_count[p]),
+      .active       (pe_active[p])
     );
 
     // At most 31 writes of one PE wait for B, which keeps the tracker's
@@ -181,6 +186,16 @@ module write_engine (
     if (b_valid) begin
       b_event_pe    <= b_id;
       b_event_error <= b_error;
+    end
+  end
+
+  // what the root clock gate must wait for
+  always_comb begin
+    active = aw_valid || w_valid || b_event || (|pe_active);
+    for (int p = 0; p < 4; p++) begin
+      if (issue_count[p] != b_count[p]) begin
+        active = 1'b1;
+      end
     end
   end
 
