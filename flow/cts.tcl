@@ -174,6 +174,42 @@ foreach {follower leader} $clock_followers {
 }
 
 # ---------------------------------------------------------------------------
+# Partition clock pins behind the registers
+# ---------------------------------------------------------------------------
+
+# The tree takes a partition's clock pin as a plain sink, at about the
+# level of the top's root gate. Where the settings give block_clock_lag
+# (ps), each partition's clock pin is moved that much later than the tree
+# brought it, one delay buffer at a time, so that the paths into the
+# partitions get the time that the paths out of them have to spare.
+if {[info exists block_clock_lag] && $block_clock_lag > 0} {
+    foreach inst [all_macros] {
+        if {[[$inst getMaster] getName] ni $block_masters} {
+            continue
+        }
+        set pin [$inst findITerm $block_clock_pin]
+        set sta_pin [get_pins [pin_name $pin]]
+        estimate_parasitics -placement
+        set start [get_property $sta_pin arrival_max_rise]
+        set name [string map {. _ / _ [ _ ] _ \\ {}} [$inst getName]]_$block_clock_pin
+        set load $pin
+        set added 0
+        while {$added < $clock_follow_limit} {
+            estimate_parasitics -placement
+            set lag [expr {[get_property $sta_pin arrival_max_rise] - $start}]
+            if {$lag >= $block_clock_lag - $clock_follow_tolerance} {
+                break
+            }
+            set load [buffer_in_front $load $clock_delay_buffer ${name}_lag_$added]
+            detailed_placement
+            incr added
+        }
+        puts [format "cts: %s %.1f ps later than the tree brought it, with %d delay buffers" \
+                  [pin_name $pin] $lag $added]
+    }
+}
+
+# ---------------------------------------------------------------------------
 # Memory clocks on the register tree
 # ---------------------------------------------------------------------------
 
@@ -291,7 +327,24 @@ foreach feed $feeds {
 }
 
 # A gate of memories alone takes the register tree's net that brings its
-# memories, on average, about macro_clock_lead ahead of the registers
+# memories, on average, about macro_clock_lead ahead of the registers. It
+# stays below the gate that clocks it now: the tree is searched from the
+# first net above the gate that no buffer drives, the clock port's net or
+# the output of a root gate.
+proc tree_root_net {net} {
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return $net
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return $net
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
 proc mean_pin_arrival {pin_names} {
     set total 0.0
     foreach name $pin_names {
@@ -302,7 +355,7 @@ proc mean_pin_arrival {pin_names} {
 
 dict for {gate_name pin_names} $memory_gates {
     set gate_clock [[$block findInst $gate_name] findITerm CLK]
-    set candidates [tree_nets_below [[[$block findBTerm $register_clock] getNet] getName]]
+    set candidates [tree_nets_below [[tree_root_net [$gate_clock getNet]] getName]]
     lassign [$gate_clock getAvgXY] found gate_x gate_y
     for {set pass 0} {$pass < $macro_clock_passes} {incr pass} {
         estimate_parasitics -placement

@@ -172,6 +172,14 @@ set clock_delay_buffer     BUFx2_ASAP7_75t_R
 set clock_follow_tolerance 10
 set clock_follow_limit     24
 
+# The partitions' clock pins stand 45 ps later than the tree brings them.
+# Behind the root clock gate, at global route, the paths into the
+# partitions missed setup by up to 102 ps at SS, while the paths out of
+# them had 152 ps of setup to spare and missed hold by 31 ps at FF, and
+# the registers' paths into them held by 77 ps at FF.
+set block_clock_pin        clk
+set block_clock_lag        45
+
 # Register file clocks lead the registers, which spares the hold buffers
 # on their inputs; the read paths have the time. Each clock pin gets its own
 # buffer, fed from the tree net that brings it nearest the lead.
