@@ -61,6 +61,56 @@ proc repair_hold {hold_margin setup_margin} {
     }
 }
 
+# Setup repair to a margin, run only where it is missed.
+#
+# Where the settings give port_setup_margin (ps) and port_setup_inputs (a
+# list of clock, port pattern and budget triples), the inputs' maximum
+# input delays stand that much above their budgets while the repair runs,
+# against the same reference, and come back to their budgets after.
+proc repair_setup {setup_margin} {
+    set tightened [tighten_port_setup]
+    if {[sta::worst_slack -max] < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin
+    }
+    restore_port_setup $tightened
+}
+
+# Misses setup by the margin, with the inputs of port_setup_inputs held
+# late as in repair_setup
+proc misses_setup {setup_margin} {
+    set tightened [tighten_port_setup]
+    set missed [expr {[sta::worst_slack -max] < $setup_margin}]
+    restore_port_setup $tightened
+    return $missed
+}
+
+# Sets the maximum input delay of the inputs of port_setup_inputs to their
+# budgets plus the margin; returns the references, ports and budgets.
+proc tighten_port_setup {} {
+    if {![info exists ::port_setup_margin] || ![info exists ::port_setup_inputs]} {
+        return {}
+    }
+    set tightened {}
+    foreach {clock pattern budget} $::port_setup_inputs {
+        set ports [get_ports -filter "direction == input" $pattern]
+        if {![llength $ports]} {
+            error "port_setup_inputs: no input matches $pattern"
+        }
+        set reference [at_mean_arrival $clock]
+        set delay [expr {$budget + $::port_setup_margin}]
+        set_input_delay -max $delay {*}$reference -add_delay $ports
+        lappend tightened $reference $ports $budget
+        puts "setup repair: [llength $ports] inputs of $clock held $delay ps from their reference"
+    }
+    return $tightened
+}
+
+proc restore_port_setup {tightened} {
+    foreach {reference ports budget} $tightened {
+        set_input_delay -max $budget {*}$reference -add_delay $ports
+    }
+}
+
 # Sets the minimum input delay of the listed inputs to sign times the
 # margin; returns the references and ports that it set.
 proc tighten_port_hold {sign} {

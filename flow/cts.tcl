@@ -502,7 +502,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 repair_hold $hold_margin $setup_margin
 detailed_placement
 check_placement -verbose -report_file_name $build_dir/reports/cts.placement.rpt

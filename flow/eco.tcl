@@ -18,7 +18,7 @@ report_stage eco_before
 # Hold keeps a margin, since flat timing of the engine reads a block's
 # hold a few ps worse than the block alone
 proc misses {} {
-    return [expr {[sta::worst_slack -max] < $::eco_setup_margin
+    return [expr {[misses_setup $::eco_setup_margin]
                   || [sta::worst_slack -min] < $::eco_hold_margin
                   || [electrical_violations] > 0}]
 }
@@ -42,9 +42,7 @@ for {set round 1} {$round <= $eco_rounds && [misses]} {incr round} {
     # legalization and set free again after it.
     global_route -start_incremental
     repair_limits
-    if {[sta::worst_slack -max] < $eco_setup_margin} {
-        repair_timing -setup -setup_margin $eco_setup_margin
-    }
+    repair_setup $eco_setup_margin
     if {[sta::worst_slack -min] < $eco_hold_margin} {
         repair_hold $eco_hold_margin $eco_setup_margin
     }

@@ -46,9 +46,7 @@ report_stage global_route
 # and every cell that they add lands where the routes are most crowded.
 global_route -start_incremental
 repair_limits
-if {[sta::worst_slack -max] < $route_setup_margin} {
-    repair_timing -setup -setup_margin $route_setup_margin
-}
+repair_setup $route_setup_margin
 if {[sta::worst_slack -min] < $route_hold_margin} {
     repair_hold $route_hold_margin $route_setup_margin
 }

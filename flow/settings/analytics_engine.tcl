@@ -266,6 +266,14 @@ set eco_hold_margin        12
 set port_hold_margin       25
 set port_hold_inputs       {clk m_axi_* clk rst_n}
 
+# Behind the partitions' clock lag their registers arrive later than the
+# top's own, which moves flat timing's reference later: on the first
+# routed layout with the lag, the buffer port's inputs missed setup there
+# by up to 23.5 ps while the top alone met it with 11.8 ps. Every setup
+# repair holds these inputs 40 ps later than their budgets.
+set port_setup_margin      40
+set port_setup_inputs      {clk m_axi_* 400 clk rst_n 400}
+
 # ---------------------------------------------------------------------------
 # Final
 # ---------------------------------------------------------------------------
