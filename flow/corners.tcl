@@ -131,9 +131,27 @@ proc tighten_port_hold {sign} {
     return $tightened
 }
 
+# Slew, capacitance and fanout limits broken. The SDC holds the scan
+# enable at 0 by case analysis, which hides its tree's slews; sign-off
+# reads them in both modes, so they are counted with the enable free.
 proc electrical_violations {} {
-    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-                  + [sta::max_fanout_violation_count]}]
+    release_scan_enable
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                     + [sta::max_fanout_violation_count]}]
+    hold_scan_enable
+    return $count
+}
+
+proc release_scan_enable {} {
+    if {[info exists ::scan_enable_port]} {
+        unset_case_analysis [get_ports $::scan_enable_port]
+    }
+}
+
+proc hold_scan_enable {} {
+    if {[info exists ::scan_enable_port]} {
+        set_case_analysis 0 [get_ports $::scan_enable_port]
+    }
 }
 
 # The next larger cell of a buffer's or an inverter's family, same Vt
@@ -168,6 +186,7 @@ proc repair_limits {} {
     if {$breaks == 0} {
         return
     }
+    release_scan_enable
     if {$breaks <= $::limit_sizing_breaks} {
         with_output_to_variable report {
             report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -190,9 +209,12 @@ proc repair_limits {} {
             }
         }
     }
-    if {[electrical_violations] > 0} {
+    set left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                    + [sta::max_fanout_violation_count]}]
+    if {$left > 0} {
         repair_design
     }
+    hold_scan_enable
 }
 
 # Extracted parasitics of one corner each; ASAP7 has one set of rules
