@@ -431,24 +431,60 @@ read buffer, distributor, write engine and queue entries. Idle standard-cell
 power (clock running, no task queued) must be at most 15% of full-load
 standard-cell power.
 
-The top as built misses that share (27.7%, run checks-1), because no
-gate stands near its root. On the routed layout of commit abfcb0e the clock
-report (``make clock-report``) counts 273 buffers on ``clk`` above the
+The top first missed that share (27.7%, run checks-1), because no gate
+stood near its root. On the routed layout of commit abfcb0e the clock
+report (``make clock-report``) counted 273 buffers on ``clk`` above the
 top's 250 clock gates and 59 on ``ctrl_clk`` above 104. Of the ``clk``
-buffers, 120 serve only the 932 ungated flops, most of them in the
+buffers, 120 served only the 932 ungated flops, most of them in the
 completion tracker (337) and the read buffer's request tables (336). The
-partitions' clock pins branch off at level 4, and the gates sit at levels
-9 to 15. Meeting the share needs a root gate at the top, as in the PE,
-enabled while a task, a read, a write or a completion is in flight, with
-those flops behind it.
+partitions' clock pins branch off at level 4, and the gates sat at levels
+9 to 15.
 
-Such a gate must not delay a task. The dispatcher reads the task queue's
-head from ``ctrl_clk`` registers in the next ``clk`` cycle, so a gate
-woken by a registered copy of that head would dispatch one or two cycles
-late and change the cycle counts that the bench compares with the model.
-The dispatcher, the reset and crossing registers, the timestamp and the
-enable register must therefore stay on the free clock, and the enable must
-rise in the cycle of the dispatch.
+The top therefore has a root gate too (``u_core_gate``), added after the
+RTL freeze for that failed check. Its output ``core_clk`` clocks every core
+register of the top but 13: the two core reset stages and the four
+partitions' reset copies, the dispatcher's registers of the partitions'
+ready levels, the crossing's phase register and completion valid, and the
+gate's own enable register. The memories' and units' gates stand below
+it.
+
+The gate must not delay a task. The dispatcher reads the task queue's
+head from ``ctrl_clk`` registers in the cycle in which it first becomes
+valid, so a gate woken by a registered copy of that head would dispatch
+one or two cycles late and change the cycle counts that the bench
+compares with the model. The enable is therefore the OR of three terms:
+the queue's head valid itself, for the edge that ends the dispatch cycle;
+a register set while a task is queued, a partition holds a task, or the
+read engine, read buffer, distributor, write engine or completion tracker
+holds a request, a beat, a line, a credit, a write awaiting its response
+or a task; and the core reset, so that every edge of a reset passes. Each
+unit's term (its ``active`` output) is an OR of its own registers, and a
+unit whose term is low holds all its registers while its inputs are
+quiet. The registers that stay on ``clk`` follow what changes with no
+task in flight: the resets, the partitions' ready levels, and
+``ctrl_clk``'s phase, which the dispatch reads in its first cycle. The
+timestamp runs on ``core_clk``: it is read only as the difference between
+a task's dispatch and its completion, and the gate stays open all that
+time.
+
+The project checks the gate by simulation (``make root-gate``,
+``signoff/checks.rst``, section 8): the bench runs on the RTL and on a
+copy whose gate is held open, and every output port must be alike at
+every edge.
+
+In the tree the root gate stands at about the level of the partitions'
+clock pins, and its subtree spans the whole core from there. At global
+route the paths into the partitions then missed setup by up to 102 ps at
+SS (20 ps on the layout without the gate), while the paths out of them
+had 152 ps of setup to spare and missed hold by 31 ps at FF, and the
+registers' paths into them held by 77 ps at FF. The clock-tree stage
+therefore puts one delay buffer in front of each partition's clock pin
+(``block_clock_lag``, 45 ps asked, 55 ps given by one
+``BUFx2_ASAP7_75t_R``).
+
+Unlike the partition's, the top's enable has logic after its register:
+the OR of three terms and the head valid's decode of the queue's level.
+The flow times it like any other path into a gate.
 
 7. Interfaces and budgets
 =========================
@@ -900,12 +936,21 @@ partition's latest internal branch (the views' maximum clock tree path,
 316 ps at SS; the earliest is 233 ps) meets the top's registers. The
 partitions' registers therefore arrive on average 20 to 50 ps ahead of the
 top's. Flat timing takes the buffer port's clock reference from every
-register, the partitions' included, and so puts it about 23 ps earlier
-than the top's own timing does. Each hold repair of the top holds the
+register, the partitions' included, and so put it about 23 ps earlier
+than the top's own timing did. Each hold repair of the top holds the
 buffer port's inputs and ``rst_n`` 25 ps earlier than their constraints, so
 that both views meet hold. The top's ECO keeps 12 ps of hold and 8 ps of
 setup in hand, for the difference between the flow's extraction and
 sign-off's.
+
+Behind the top's root clock gate (Section 6.4) a delay buffer stands in
+front of each partition's clock pin (55 ps), so the partitions' registers
+now arrive about as late as the top's or later, and flat timing's
+reference moved about 35 ps later than the top's own. Each setup repair of
+the top therefore holds the buffer port's inputs and ``rst_n`` 40 ps
+later than their budgets. Every repair of slew, capacitance and fanout
+limits runs with ``scan_en`` free of its case analysis, since sign-off
+reads the slews of its tree in both modes.
 
 11. Sign-off
 ============
@@ -920,4 +965,5 @@ not met yet stand in ``signoff/pending`` with their figures.
 
 The RTL was frozen at commit 352de60. A later change to the RTL needs a
 reason from a report, a review finding or a failing test, named in its
-commit.
+commit. One such change followed: the top's root clock gate (Section 6.4),
+for the idle-power check that failed at 27.7% in run checks-1.

@@ -241,8 +241,144 @@ the stage does not give.
      - \-
      - \-
      - \-
+   * - pe-signoff-7
+     - f9eeab3
+     - PE
+     - sign-off on a rebuild on a new machine
+     - +49.2
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - \-
+   * - top-route-4
+     - f9eeab3 [1]_
+     - top
+     - global route of the root gate's first RTL, stopped at 90 overflowed edges
+     - +30.6
+     - 0
+     - +1.0
+     - 90
+     - \-
+     - 80,407
+   * - top-route-5
+     - cc7fd4d [1]_
+     - top
+     - global route, stopped below the setup floor
+     - -25.6
+     - -229.4
+     - +0.5
+     - 1
+     - \-
+     - \-
+   * - bench-4
+     - cc7fd4d
+     - top
+     - function checks of the root gate's RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - top-route-6
+     - 85e39c0
+     - top
+     - to GDS, partitions' clock pins 55 ps later
+     - +11.8
+     - 0
+     - +12.0
+     - 2
+     - 0
+     - 81,220
+   * - pe-signoff-8
+     - 85e39c0
+     - PE
+     - sign-off on the build of the root gate
+     - +49.2
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - \-
+   * - checks-2
+     - 85e39c0
+     - PE, top
+     - project checks, flat timing missed
+     - -23.5
+     - -110.7
+     - +7.1
+     - \-
+     - \-
+     - \-
+   * - top-route-7
+     - 902cfb9
+     - top
+     - to GDS, setup margin on the buffer port's inputs
+     - +13.3
+     - 0
+     - +12.1
+     - 2
+     - 0
+     - 81,246
+   * - checks-3
+     - 902cfb9
+     - PE, top
+     - project checks, top idle 5.8%
+     - +11.3
+     - 0
+     - +7.1
+     - \-
+     - \-
+     - \-
+   * - top-signoff-5
+     - 902cfb9
+     - top
+     - sign-off, electrical failed, stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+   * - top-route-8
+     - 85359d6
+     - top
+     - to GDS, scan enable in the limit repair
+     - +8.9
+     - 0
+     - +12.1
+     - 2
+     - 0
+     - 81,298
+   * - checks-4
+     - 85359d6
+     - PE, top
+     - project checks
+     - +11.3
+     - 0
+     - +7.1
+     - \-
+     - \-
+     - \-
+   * - top-signoff-6
+     - 85359d6
+     - top
+     - sign-off
+     - +47.9
+     - 0
+     - +9.8
+     - \-
+     - 0
+     - \-
 
 The records of these runs follow in this folder, one file a run;
 top-signoff-2 is recorded with top-signoff-1, pe-signoff-3 and pe-signoff-4
-with pe-signoff-2, top-route-3 with top-signoff-3, and pe-signoff-6 and checks-1 with
-top-signoff-4.
+with pe-signoff-2, top-route-3 with top-signoff-3, pe-signoff-6 and checks-1 with
+top-signoff-4, and every run from pe-signoff-7 to top-signoff-5 with
+top-signoff-6.
+
+.. [1] Both ran from the working tree before its commit, with the flow
+   of f9eeab3 and the memory-gate search of 85e39c0: top-route-4 on the
+   root gate's first RTL, which left the dispatcher, the crossing and the
+   timestamp on ``clk``, and top-route-5 on the RTL of cc7fd4d.

@@ -4,18 +4,18 @@ analytics_engine,bench_idle_start_ns,6686.5
 analytics_engine,bench_load_end_ns,4180.5
 analytics_engine,bench_load_start_ns,315.5
 analytics_engine,bench_read_bytes_per_cycle,64
-analytics_engine,cell_area_um2,9703.89
+analytics_engine,cell_area_um2,10654.6
 analytics_engine,core_area_um2,153584
 analytics_engine,die_area_um2,157197
 analytics_engine,excepted_endpoints,72
 analytics_engine,exceptions,4
-analytics_engine,hold_slack_ns,0.00784
+analytics_engine,hold_slack_ns,0.009827
 analytics_engine,period_ns,1
-analytics_engine,power_mw,169.487
-analytics_engine,setup_slack_ns,0.011494
-analytics_engine,synth_cells,34624
-analytics_engine,timed_endpoints,74304
-analytics_engine,wire_length_um,1.2268e+06
+analytics_engine,power_mw,169.304
+analytics_engine,setup_slack_ns,0.047885
+analytics_engine,synth_cells,34461
+analytics_engine,timed_endpoints,74312
+analytics_engine,wire_length_um,1.30346e+06
 analytics_pe,bench_idle_end_ns,8886.5
 analytics_pe,bench_idle_start_ns,6686.5
 analytics_pe,bench_load_end_ns,4180.5
