@@ -126,8 +126,9 @@ stage_input = $(if $(before_$(2)),build/$(1)/$(before_$(2)).odb,build/$(1)/synth
 
 # Views of the partition that the top's stages read
 PE_ABSTRACT := build/$(PE)/abstract/$(PE).lef build/$(PE)/abstract/$(PE).ss.lib
+PE_VIEWS := $(PE_ABSTRACT) build/$(PE)/abstract/$(PE).tt.lib build/$(PE)/abstract/$(PE).ff.lib
 BLOCK_VIEWS_$(PE)  :=
-BLOCK_VIEWS_$(TOP) := $(PE_ABSTRACT)
+BLOCK_VIEWS_$(TOP) := $(PE_VIEWS)
 
 # Scripts that a stage sources beside its own
 STAGE_FILES_cts   := flow/corners.tcl
@@ -172,7 +173,6 @@ $(foreach design,$(PE) $(TOP),$(eval $(call picture,$(design))))
 
 # Abstract of the partition for the top: its LEF and one timing view for
 # each corner, each written in a session of its own
-PE_VIEWS := $(PE_ABSTRACT) build/$(PE)/abstract/$(PE).tt.lib build/$(PE)/abstract/$(PE).ff.lib
 
 view_files_ss = build/$(PE)/abstract/$(PE).lef build/$(PE)/abstract/$(PE).ss.lib
 view_files_tt = build/$(PE)/abstract/$(PE).tt.lib

@@ -67,6 +67,7 @@ proc read_stage {stage} {
     read_db $::build_dir/$stage.odb
     read_constraints
     set_layer_parasitics
+    start_cell_record
 }
 
 proc set_layer_parasitics {} {
@@ -77,8 +78,118 @@ proc set_layer_parasitics {} {
 }
 
 proc save_stage {stage} {
+    write_cell_record $stage
     write_db  $::build_dir/$stage.odb
     write_def $::build_dir/$stage.def
+}
+
+# ---------------------------------------------------------------------------
+# Buffering by location
+# ---------------------------------------------------------------------------
+
+# Pins as {x y iterm}, cut in halves across the longer side of their box
+# until no group holds more than fanout
+proc split_by_location {entries fanout} {
+    set count [llength $entries]
+    if {$count <= $fanout} {
+        return [list $entries]
+    }
+    set xs [lsort -integer [lmap entry $entries {lindex $entry 0}]]
+    set ys [lsort -integer [lmap entry $entries {lindex $entry 1}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set entries [lsort -integer -index $axis $entries]
+    set groups [expr {($count + $fanout - 1) / $fanout}]
+    set first [expr {$count * ($groups / 2) / $groups}]
+    return [concat [split_by_location [lrange $entries 0 [expr {$first - 1}]] $fanout] \
+                   [split_by_location [lrange $entries $first end] $fanout]]
+}
+
+# One buffer at the centre of a group of pins, which it takes from net
+proc buffer_group {net group master name} {
+    set block [ord::get_db_block]
+    set output [odb::dbNet_create $block ${name}_net]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+        lassign $entry x y iterm
+        $iterm disconnect
+        $iterm connect $output
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# ---------------------------------------------------------------------------
+# Cells that each stage inserts and removes
+# ---------------------------------------------------------------------------
+
+# Every cell that a stage inserts is given its cause (tap, tie, fill, port,
+# scan, scan_enable, tree, limit, setup, hold) by the mark that follows the
+# step that inserted it. A cell that no mark names stops the stage.
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+proc start_cell_record {} {
+    set ::cells_at_start [cell_masters]
+    set ::cells_known $::cells_at_start
+    set ::cells_inserted {}
+}
+
+proc mark_cells {cause} {
+    set count 0
+    dict for {name master} [cell_masters] {
+        if {![dict exists $::cells_known $name]} {
+            dict set ::cells_known $name $master
+            lappend ::cells_inserted $cause $name $master
+            incr count
+        }
+    }
+    puts "cells: $count inserted for $cause"
+}
+
+proc write_cell_record {stage} {
+    if {![info exists ::cells_at_start]} {
+        error "$stage: no cell record was started"
+    }
+    set now [cell_masters]
+    set unnamed 0
+    dict for {name master} $now {
+        if {![dict exists $::cells_known $name]} {
+            puts "cells: $name ($master) inserted without a cause"
+            incr unnamed
+        }
+    }
+    if {$unnamed > 0} {
+        error "$stage: $unnamed cells inserted without a cause"
+    }
+    file mkdir $::build_dir/cells
+    set handle [open $::build_dir/cells/$stage.txt w]
+    puts $handle "# cells $::design $stage"
+    foreach {cause name master} $::cells_inserted {
+        if {[dict exists $now $name]} {
+            puts $handle "$cause $name $master"
+        }
+    }
+    set removed 0
+    dict for {name master} $::cells_at_start {
+        if {![dict exists $now $name]} {
+            puts $handle "removed $name $master"
+            incr removed
+        }
+    }
+    close $handle
+    puts "cells: [expr {[llength $::cells_inserted] / 3}] inserted and $removed removed in $stage"
 }
 
 # ---------------------------------------------------------------------------

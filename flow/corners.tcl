@@ -41,6 +41,7 @@ proc read_clocked_stage {stage} {
     set ::clock_tree_built 1
     read_constraints
     set_propagated_clock [all_clocks]
+    start_cell_record
 }
 
 # Hold repair may use the kit's delay cells, which placement and setup
@@ -175,33 +176,38 @@ proc larger_cell {cell} {
     return $best
 }
 
-# Slew, load and fanout repair on routed wires runs only when a limit is
-# broken. It also buffers every net into or over a block for sharper edges,
-# which put 13,600 cells into the top's crowded band under the partitions
-# for one pin 1.1 ps over its slew limit. A few breaks are therefore mended
-# by sizing up the buffer or inverter that drives each, and the full repair
-# runs only for what that leaves.
+# Slew, load and fanout repair on routed wires, on the nets that break a
+# limit only. The general repair also buffers nets that break nothing: at
+# the top it put 16,785 cells in for 7 slews (run top-route-8). The driver
+# of each breaking net is sized up first, and a net that still breaks has
+# its loads split in two halves, each behind a buffer at its centre.
+proc breaking_nets {} {
+    with_output_to_variable report {
+        report_check_types -max_slew -max_capacitance -max_fanout -violators
+    }
+    set nets [dict create]
+    foreach line [split $report \n] {
+        if {![regexp {^\s*(\S+/\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+        if {$net ne ""} {
+            dict set nets [get_full_name $net] 1
+        }
+    }
+    return [dict keys $nets]
+}
+
 proc repair_limits {} {
-    set breaks [electrical_violations]
-    if {$breaks == 0} {
+    if {[electrical_violations] == 0} {
         return
     }
     release_scan_enable
-    if {$breaks <= $::limit_sizing_breaks} {
-        with_output_to_variable report {
-            report_check_types -max_slew -max_capacitance -max_fanout -violators
-        }
-        set drivers {}
-        foreach line [split $report \n] {
-            if {![regexp {^\s*(\S+/\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
-                continue
-            }
-            set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
-            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-                lappend drivers [get_full_name [$driver instance]]
-            }
-        }
-        foreach inst [lsort -unique $drivers] {
+    set block [ord::get_db_block]
+    foreach net_name [breaking_nets] {
+        set net [get_nets $net_name]
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set inst [get_full_name [$driver instance]]
             set larger [larger_cell [get_property [get_cells $inst] ref_name]]
             if {$larger ne ""} {
                 replace_cell [get_cells $inst] [lindex [get_lib_cells */$larger] 0]
@@ -209,11 +215,31 @@ proc repair_limits {} {
             }
         }
     }
+
+    set master [[ord::get_db] findMaster $::limit_buffer]
+    foreach net_name [breaking_nets] {
+        set net [$block findNet $net_name]
+        set entries {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend entries [list $x $y $iterm]
+            }
+        }
+        if {[llength $entries] < 2} {
+            puts "limits: $net_name breaks a limit with one load"
+            continue
+        }
+        set index 0
+        foreach group [split_by_location $entries [expr {([llength $entries] + 1) / 2}]] {
+            buffer_group $net $group $master limit_[$net getId]_$index
+            incr index
+        }
+        puts "limits: loads of $net_name split behind $index buffers"
+    }
     set left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
                     + [sta::max_fanout_violation_count]}]
-    if {$left > 0} {
-        repair_design
-    }
+    puts "limits: $left breaks left"
     hold_scan_enable
 }
 

@@ -9,6 +9,7 @@ read_corner_libraries
 read_db $build_dir/detail_place.odb
 set_layer_parasitics
 read_constraints
+start_cell_record
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -482,6 +483,7 @@ foreach net [lsort -unique $stale] {
     remove_dead_drivers $net
 }
 puts "cts: scan chains taken leaf by leaf, $leaf_hops hops between leaves"
+mark_cells tree
 
 # ---------------------------------------------------------------------------
 # Timing repair behind the tree
@@ -494,6 +496,7 @@ puts "cts: scan chains taken leaf by leaf, $leaf_hops hops between leaves"
 estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $cts_slew_margin -cap_margin $cts_cap_margin
+mark_cells limit
 
 # Port budgets count from the mean arrival at the registers, which only
 # the built tree gives: the SDC is read again.
@@ -503,7 +506,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_setup $setup_margin
+mark_cells setup
 repair_hold $hold_margin $setup_margin
+mark_cells hold
 detailed_placement
 check_placement -verbose -report_file_name $build_dir/reports/cts.placement.rpt
 

@@ -8,13 +8,99 @@ read_stage scan_stitch
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# A buffer on every port, then slew, load and fanout repair. Case analysis
-# holds the scan enable in this mode, and repair leaves the net of a held
-# port unbuffered, so it is released for the repair and the SDC read again.
+# ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+
+# Case analysis holds the scan enable in this mode, and the port buffers
+# and repair leave a held port alone, so it is released until the SDC is
+# read again.
 estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+mark_cells port
+
+# ---------------------------------------------------------------------------
+# Scan enable tree
+# ---------------------------------------------------------------------------
+
+# Every scan flop and clock gate takes the scan enable, so it gets a tree
+# of its own: the pins are split in halves across the longer side until a
+# group is small enough for one buffer at its centre, and the buffers are
+# grouped the same way, level by level, up to the port buffer. Left to the
+# general repair, the net was buffered only to its limits and broke them
+# again on the routed wires.
+set block [ord::get_db_block]
+set tree_master [[ord::get_db] findMaster $scan_enable_buffer]
+set port_net [[$block findBTerm $scan_enable_port] getNet]
+set root ""
+foreach iterm [$port_net getITerms] {
+    set root [[[$iterm getInst] findITerm Y] getNet]
+}
+if {[llength [$port_net getITerms]] != 1 || $root eq "NULL"} {
+    error "$scan_enable_port is not behind one port buffer"
+}
+
+# Buffers and inverter pairs that placement's repair put on the net are
+# taken out first
+set sinks {}
+set nets [list [list $root 0]]
+set removed 0
+while {[llength $nets]} {
+    lassign [lindex $nets 0] net inverted
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)x} $master -> kind]} {
+            lappend nets [list [[$inst findITerm Y] getNet] [expr {$inverted ^ ($kind eq "INV")}]]
+            odb::dbInst_destroy $inst
+            incr removed
+        } elseif {$inverted} {
+            error "$scan_enable_port reaches [$inst getName] inverted"
+        } elseif {$net ne $root} {
+            lappend sinks $iterm
+        }
+    }
+    if {$net ne $root} {
+        odb::dbNet_destroy $net
+    }
+}
+foreach iterm $sinks {
+    $iterm connect $root
+}
+puts "scan enable: $removed buffers taken out, [llength [$root getITerms]] pins on $scan_enable_port"
+
+for {set level 0} {1} {incr level} {
+    set entries {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend entries [list $x $y $iterm]
+        }
+    }
+    if {[llength $entries] <= $scan_enable_fanout} {
+        break
+    }
+    set index 0
+    foreach group [split_by_location $entries $scan_enable_fanout] {
+        buffer_group $root $group $tree_master scan_enable_${level}_$index
+        incr index
+    }
+    puts "scan enable: level $level, $index buffers"
+}
+mark_cells scan_enable
+
+# ---------------------------------------------------------------------------
+# Limits
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
 repair_design
+mark_cells limit
 read_constraints
 
 detailed_placement
@@ -22,6 +108,7 @@ optimize_mirroring
 check_placement -verbose -report_file_name $build_dir/reports/detail_place.placement.rpt
 
 check_macros
+connect_supplies
 check_supplies
 check_constraints detail_place
 

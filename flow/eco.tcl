@@ -42,10 +42,13 @@ for {set round 1} {$round <= $eco_rounds && [misses]} {incr round} {
     # legalization and set free again after it.
     global_route -start_incremental
     repair_limits
+    mark_cells limit
     repair_setup $eco_setup_margin
+    mark_cells setup
     if {[sta::worst_slack -min] < $eco_hold_margin} {
         repair_hold $eco_hold_margin $eco_setup_margin
     }
+    mark_cells hold
 
     set locked {}
     foreach inst [$block getInsts] {
@@ -118,6 +121,7 @@ if {[misses]} {
 if {$rounds == 0} {
     file copy -force $build_dir/route.odb $build_dir/eco.odb
     file copy -force $build_dir/route.def $build_dir/eco.def
+    write_cell_record eco
 }
 puts "eco: $rounds rounds"
 report_stage eco

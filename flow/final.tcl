@@ -17,6 +17,7 @@ set reports $build_dir/reports
 # Plain fillers only: decap placed after routing can break spacing to the
 # wires, and the decks want every row filled.
 filler_placement $fill_cells
+mark_cells fill
 connect_supplies
 check_supplies
 check_placement -verbose -report_file_name $reports/final.placement.rpt

@@ -8,6 +8,7 @@ read_libraries
 read_verilog $build_dir/synth/netlist.v
 link_design $design
 read_constraints
+start_cell_record
 check_constraints floorplan
 
 # ---------------------------------------------------------------------------
@@ -160,6 +161,7 @@ tapcell \
     -endcap_master  $tap_cell \
     -halo_width_x   $macro_halo \
     -halo_width_y   $macro_halo
+mark_cells tap
 
 # ---------------------------------------------------------------------------
 # Pins

@@ -46,10 +46,13 @@ report_stage global_route
 # and every cell that they add lands where the routes are most crowded.
 global_route -start_incremental
 repair_limits
+mark_cells limit
 repair_setup $route_setup_margin
+mark_cells setup
 if {[sta::worst_slack -min] < $route_hold_margin} {
     repair_hold $route_hold_margin $route_setup_margin
 }
+mark_cells hold
 detailed_placement
 check_placement -verbose -report_file_name $reports/route.placement.rpt
 global_route -end_incremental -congestion_report_file $reports/route.congestion.rpt

@@ -152,6 +152,7 @@ foreach {clock bits} $scan_chains {
     }
 }
 close $chain_file
+mark_cells scan
 
 # The ties that held scan_out low go with their last load.
 foreach net [lsort -unique $tie_nets] {

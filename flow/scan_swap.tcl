@@ -90,6 +90,7 @@ if {[llength $unmatched]} {
     error "[llength $unmatched] flops have no scan twin"
 }
 puts "scan swap: $swapped flops replaced, $inverted with an output inverter"
+mark_cells scan
 
 # ---------------------------------------------------------------------------
 # Clock gate test enables

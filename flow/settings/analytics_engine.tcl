@@ -127,6 +127,10 @@ set scan_inverter    INVx2_ASAP7_75t_R
 set scan_buffer      BUFx2_ASAP7_75t_R
 set scan_enable_port scan_en
 
+# Scan enable tree: one buffer for every 24 pins, placed at their centre
+set scan_enable_buffer BUFx6f_ASAP7_75t_R
+set scan_enable_fanout 24
+
 # Chains 0 to 31 run through the blocks
 set scan_chains {
     clk      {32 33 34}
@@ -225,17 +229,19 @@ set route_setup_margin     0
 set route_hold_margin      0
 
 # Detailed routing starts from a global route with at most this many
-# overflowed edges. Those left are one track each, at the columns where
-# the rails' via stacks meet the M5 straps and take M4 tracks, in the band
-# under the partitions; detailed routing closes them.
-set route_overflow_allowed 12
+# overflowed edges. Those left are one track each, in the band under the
+# partitions where every net into their pins meets the strip's horizontal
+# traffic; with 56 of them the detailed router ended its first call with
+# no marker, in 54 s.
+set route_overflow_allowed 60
 
 # Detailed routing starts only from timing this close, in ps
 set route_setup_floor      -20
 set route_hold_floor       -10
 
-# Broken limits on routed wires mended by sizing up their drivers, at most
-set limit_sizing_breaks    20
+# Buffer in front of each half of a net's loads where sizing leaves a
+# limit broken on routed wires
+set limit_buffer           BUFx6f_ASAP7_75t_R
 
 # Calls of the detailed router, each going on from the last. With the M7
 # straps, one rebuild left 16 markers after three calls, in the register

@@ -102,6 +102,10 @@ set scan_inverter    INVx2_ASAP7_75t_R
 set scan_buffer      BUFx2_ASAP7_75t_R
 set scan_enable_port scan_en
 
+# Scan enable tree: one buffer for every 24 pins, placed at their centre
+set scan_enable_buffer BUFx6f_ASAP7_75t_R
+set scan_enable_fanout 24
+
 # Clock port and the scan_in / scan_out bits of its chains
 set scan_chains {
     clk {0 1 2 3 4 5 6 7}
@@ -191,8 +195,9 @@ set route_overflow_allowed 0
 set route_setup_floor      -20
 set route_hold_floor       -5
 
-# Broken limits on routed wires mended by sizing up their drivers, at most
-set limit_sizing_breaks    20
+# Buffer in front of each half of a net's loads where sizing leaves a
+# limit broken on routed wires
+set limit_buffer           BUFx6f_ASAP7_75t_R
 
 # Calls of the detailed router, each going on from the last
 set detail_route_calls     3
