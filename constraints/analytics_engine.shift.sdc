@@ -73,9 +73,9 @@ set_output_delay {*}$control -min    0 $control_outputs
 # Scan, west edge
 # ---------------------------------------------------------------------------
 
-# Chains 0 to 34 run on clk and chain 35 on ctrl_clk; scan_en reaches both.
-set control_scan_inputs  [get_ports {scan_in[35]}]
-set control_scan_outputs [get_ports {scan_out[35]}]
+# Chains 0 to 47 run on clk and chains 48 to 50 on ctrl_clk; scan_en reaches both.
+set control_scan_inputs  [get_ports {scan_in[48] scan_in[49] scan_in[50]}]
+set control_scan_outputs [get_ports {scan_out[48] scan_out[49] scan_out[50]}]
 set core_scan_inputs     [delete_from_list [get_ports scan_in*] $control_scan_inputs]
 set core_scan_outputs    [delete_from_list [get_ports scan_out*] $control_scan_outputs]
 

@@ -185,3 +185,164 @@ were worked through the same cases as above.
      - The request FIFO has 4 entries and the PE holds one request credit for
        each. The top returns a credit when a request leaves the FIFO.
      - workload, merge
+
+3. Review of the implemented block
+==================================
+
+The block as signed off in runs pe-signoff-8 and top-signoff-6 was
+reviewed against the requirements and the plan as a physical design lead
+would read it before accepting the block. Its findings, their fixes and
+the run or test that covers each are listed below. The figures are those of
+run rebuild-1, one ``make signoff`` from a clean checkout (``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Blanket limit repair. In top-route-8 the route stage's limit repair
+       inserted 16,785 buffers to mend 7 slews on the scan enable's tree,
+       9.8% of the top's cell area, and took setup to -285.6 ps before
+       timing repair.
+     - major
+     - ``scan_en`` gets its own buffer tree at detailed placement at both
+       levels, one buffer for every 24 pins at their centre. Limit repair
+       on routed wires sizes up the drivers of breaking nets and splits
+       the loads of a net that still breaks; it never runs on every net.
+       Every stage writes the cells that it inserts, by cause.
+     - rebuild-1: the route stage inserts no limit buffer;
+       ``make count-instances`` lists the cells by stage and cause
+   * - P2
+     - Unbalanced scan chains. The top's 3 ``clk`` chains of 4,597 flops
+       set the shift time, five times a partition chain of 907.
+     - major
+     - The top's scan ports grow from 36 to 51 (an RTL port change after
+       the freeze): 16 ``clk`` chains and 3 ``ctrl_clk`` chains of their
+       own after the partitions' 32, none over 862 flops.
+     - ``make floorplan-check`` (chain ports and 1.10 bound),
+       ``make scan-shift-top`` (51 chains of 762 to 907 flops)
+   * - P3
+     - No placed-instance count. The requirements state about 115,000
+       placed instances, and no document gave a placed figure.
+     - major
+     - ``scripts/count_instances.py`` counts each level's synthesized
+       logic, the cells that the flow inserted by cause, physical-only
+       cells and macros, and the engine's total.
+     - ``make count-instances``, README targets table
+   * - P4
+     - Mixed commits. pe-signoff-8 and top-signoff-6 ran on layouts of two
+       commits, built while the tree and route scripts changed.
+     - major
+     - Both levels and the project's checks come from one ``make signoff
+       checks`` on a clean checkout, recorded with ``--record``.
+     - rebuild-1
+   * - P5
+     - Surviving mutants at the top: #13 (``write_buffer`` activity term held
+       at 1), #16 (``ctrl_crossing`` ``cpl_free``), #93 (``pe_merge``
+       ``available_q`` after reset).
+     - minor
+     - Better tests (Section 5 of the test plan).
+     - rebuild-1 mutants check
+   * - P6
+     - A bench check never seen to fail: the lower bound of 4 lines held at
+       the top when a PE's writes stall.
+     - minor
+     - A bad input in ``tests/cases/checks/`` on which it fails.
+     - test plan, Section 5
+   * - P7
+     - The partition's picture could not be read: cell shapes past the
+       inner rectangle and no telling which outline is the core.
+     - minor
+     - Both pictures draw the die and the core outlines apart and name the
+       macros.
+     - ``make pictures``
+
+4. Review of the scan port change
+=================================
+
+The change of finding P2 alters the top's interface, so it was reviewed by
+a reviewer that had no part in it, given the requirements, the plan, the
+interface and integration documents and the change itself. The reviewer
+read the files and ran nothing. Its findings and what became of each are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 49
+
+   * - Id
+     - Finding
+     - Severity
+     - Outcome
+   * - D1
+     - The interface document's paragraph under the port table still gave
+       chains 32 to 34 on ``clk`` and 35 on ``ctrl_clk``.
+     - major
+     - Corrected to 32 to 47 and 48 to 50.
+   * - D2
+     - Section 7.1 of the plan still gave the old clocks of the chains.
+     - major
+     - Corrected.
+   * - D3
+     - No review entry recorded the change, and the plan cited this
+       document by file name.
+     - major
+     - This section and row P2; the plan cites the document by title and
+       section.
+   * - D4
+     - No check held the new target: the floorplan check only required the
+       chains of one clock to be within one flop of each other.
+     - major
+     - The floorplan check now requires the top's chains on the ports after
+       the partitions' 32 and none over 1.10 times the longest partition
+       chain. It fails on ``tests/cases/checks/short_block_chains.txt``.
+   * - D5
+     - The signed-off top and its views belong to the 36-port layout.
+     - major
+     - Both levels signed off again in rebuild-1.
+   * - D6
+     - The shift time was compared on two measures (the simulation's
+       length against a chain length).
+     - minor
+     - The plan and integration notes give the chain load: 4,597 against
+       907 cycles.
+   * - D7
+     - The west edge's pin count (188) was stale.
+     - minor
+     - Corrected to 218.
+   * - D8
+     - The plan's scan-order paragraph gave the partition's flop count of an
+       earlier netlist and said that chain ends lie near the scan ports.
+     - minor
+     - Corrected to 7,254 flops in chains of 906 and 907; the top's chain
+       ends in the east lie up to about 500 um from the ports, timed in
+       ``shift``.
+   * - D9
+     - The change depended on unrelated flow edits in the same tree.
+     - minor
+     - The flow changes landed in commits of their own, ahead of the port
+       change.
+   * - D10
+     - The integration notes gave the scan ports the control port's
+       budget in both modes.
+     - minor
+     - Both budgets given: 1.0 ns of 5 ns in ``shift``, 400 ps in ``func``.
+   * - D11
+     - No statement of tester channels.
+     - note
+     - 103 channels stated, and why 16 ``clk`` chains were chosen over 14.
+   * - D12
+     - The scan shift's walking 1 repeated its position for chains 48 to 50.
+     - note
+     - It now stands at position 4 plus the chain number.
+   * - D13
+     - Two stale comments (the root gate's trace module, the four-state
+       check's ``scan_out`` note).
+     - note
+     - The first corrected. The second holds: both levels' RTL ties
+       ``scan_out`` low, the partitions' bits included.

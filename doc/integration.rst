@@ -83,7 +83,9 @@ The block is about twice as wide as it is tall. The buffer port (``m_axi_*``,
 ``clk``, ``rst_n``) sits in the middle of the south edge and must face the
 buffer controller, which drives and samples it with 400 ps of the cycle.
 The control port, the interrupt, ``ctrl_clk``, ``ctrl_rst_n`` and the scan
-ports sit on the west edge, with 1.0 ns of the cycle outside the block.
+ports sit on the west edge. The control port has 1.0 ns of the cycle
+outside the block. The scan ports have 1.0 ns of the 5 ns shift cycle in
+``shift`` and 400 ps of the core cycle in ``func``.
 
 Signals route on M2 to M7 inside the block, beside the grid's M7 straps.
 M8 and M9 carry its power mesh, which must be joined to the chip's grid
@@ -96,9 +98,12 @@ own budget.
 4. Test
 =======
 
-The block has full scan with 36 chains (``scan_in[35:0]``, ``scan_out[35:0]``)
+The block has full scan with 51 chains (``scan_in[50:0]``, ``scan_out[50:0]``)
 and a common ``scan_en``. Chains 0 to 31 run through the partitions, 32 to
-34 through the top's ``clk`` flops and 35 through its ``ctrl_clk`` flops. The
+47 through the top's ``clk`` flops and 48 to 50 through its ``ctrl_clk``
+flops. No chain is longer than 907 flops, so a chain load takes 907
+cycles at 5 ns. The block needs 103 tester channels for scan (51 inputs,
+51 outputs and ``scan_en``). The
 chain list of the routed block, with each flop's position and inversion,
 is ``build/<level>/scan_chains.cts.txt``, in the order that the clock-tree
 stage gave each chain (``scan_chains.txt`` holds the placed order). Shift

@@ -151,16 +151,16 @@ ctrl_clk        in   1      control clock, 500 MHz, ``clk`` divided by two
 ctrl_rst_n      in   1      control reset, active low, synchronous to
                             ``ctrl_clk``
 scan_en         in   1      scan shift enable
-scan_in         in   36     scan chain inputs
-scan_out        out  36     scan chain outputs
+scan_in         in   51     scan chain inputs
+scan_out        out  51     scan chain outputs
 ==============  ===  =====  ================================================
 
 ``ctrl_clk`` rises with every other rising edge of ``clk``. ``rst_n`` must be
 held low for at least 16 ``clk`` cycles and ``ctrl_rst_n`` for at least 8
 ``ctrl_clk`` cycles. ``scan_en`` is 0 in functional operation. Scan chains 0
 to 31 run through the PEs (chain ``8*k+i`` is chain ``i`` of ``u_pe<k>``),
-chains 32 to 34 through the top's ``clk`` flops and chain 35 through its
-``ctrl_clk`` flops.
+chains 32 to 47 through the top's ``clk`` flops and chains 48 to 50 through
+its ``ctrl_clk`` flops.
 
 2.2 Control port
 ----------------

@@ -63,6 +63,20 @@ nearest 25,000 cells. The first synthesis of the PE gave 21,872 cells at 8
 entries, 24,583 at 11 and 25,545 at 12, so ``QUERY_ENTRIES`` is 11. The top
 reports it in ``CONFIG`` and checks ``qcount`` against it.
 
+The planned sizes were corrected after the first synthesis. The top was
+first estimated at 14,000 cells and synthesizes to 34,461. Most of the
+difference is the four write buffers of 8 records each, which are held in
+flops (8,192 flops and their multiplexers) and which the first estimate
+left out. The top's planned size is therefore 35,000 cells, and its
+ceiling twice that, 70,000. The PE's planned size stays 25,000 cells with
+a ceiling of 50,000. The engine's planned total at synthesis is the top
+and four PEs, about 133,000 cells, against the first estimate of about
+115,000 placed instances. Cells that the flow adds (port, tree, repair
+and scan cells) and physical-only cells (taps, ties, fill) are counted
+beside the synthesized logic in the placed total, by
+``scripts/count_instances.py``, and no buffer is inserted where no limit
+or path needs it.
+
 COUNT loads its query keys into a table of flops, then compares every input
 record's key with every table entry in one cycle and increments the hit
 counter of each entry that matches. At the end of the input it emits one
@@ -414,9 +428,19 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1, both clock
 run at 200 MHz (5 ns), and every clock gate is forced on through its test
 enable. The design has full scan. Flops are swapped for ``SDFH*`` cells after
 the floorplan and stitched by location after the first global placement.
-The PE has 8 chains. The top has 3 chains on ``clk`` and 1 on ``ctrl_clk``, and
-its ports ``scan_in[35:0]`` and ``scan_out[35:0]`` carry the 32 PE chains and
-its own 4. No chain mixes clocks.
+The PE has 8 chains of at most 907 flops. The top's own chains are no
+longer than a PE chain, so that a PE chain sets the shift time: its 13,791
+``clk`` flops are on 16 chains of 861 or 862 and its 2,287 ``ctrl_clk`` flops
+on 3 chains of 762 or 763. Its ports ``scan_in[50:0]`` and ``scan_out[50:0]``
+carry the 32 PE chains first (0 to 31), then the ``clk`` chains (32 to 47)
+and the ``ctrl_clk`` chains (48 to 50). No chain mixes clocks. The first
+layout had 3 ``clk`` chains of 4,597 flops, five times a PE chain, so a
+chain load took 4,597 shift cycles (23.0 us at 5 ns). With no chain longer
+than 907 flops it takes 907 cycles (4.5 us). The top's chains were
+rebalanced by an RTL port change after the freeze (Section 11). The top
+needs 103 scan pins (51 inputs, 51 outputs and ``scan_en``). Sixteen
+``clk`` chains keep every top chain at or below a PE chain; 14 would meet
+the 10% bound with 4 pins fewer, at 985 flops a chain.
 
 6.4 Clock gating
 ----------------
@@ -511,7 +535,7 @@ driven by ``BUFx2_ASAP7_75t_R`` in ``func``, and every other input,
 clocks included, by ``BUFx4_ASAP7_75t_R``. In ``shift`` every input is
 driven by ``BUFx4_ASAP7_75t_R``. Every output drives 4 fF.
 
-Scan chains 0 to 34 are timed on ``clk`` and chain 35 on ``ctrl_clk``, and
+Scan chains 0 to 47 are timed on ``clk`` and chains 48 to 50 on ``ctrl_clk``, and
 ``scan_en`` is timed on both. In ``func``, setup from ``scan_in`` and to
 ``scan_out`` is not checked (Section 7.3), because the chains run about
 500 um from the west edge into the far partitions.
@@ -736,7 +760,7 @@ channels and the band under the partitions' pins, where the routes meet.
 
 The buffer port (``m_axi_*``, ``clk``, ``rst_n``, 1,217 pins) lies in the
 middle 50% of the south edge, from 139.98 to 371.92 um. The control port,
-the interrupt, the control clock and reset and the scan ports (188 pins)
+the interrupt, the control clock and reset and the scan ports (218 pins)
 lie on the west edge below the partition row, from 2.22 to 149.00 um. The
 control registers and queues are placed at the west end, next to their
 pins.
@@ -769,8 +793,11 @@ The scan chains are stitched by location after the first global
 placement. The flops of one clock are cut into as many columns of equal
 count as the clock has chains, from west to east, and each chain runs north
 through the west half of its column and back south through the east half,
-so that both its ends lie near the scan ports. The partition's 6,433 flops
-give chains of 804 and 805. Every ASAP7 scan flop has only QN, so each
+so that both its ends lie near the south edge. The partition's 7,254 flops
+give chains of 906 and 907, with both ends near its pins. At the top the
+ends of a chain in the east lie up to about 500 um from the scan ports on
+the west edge. Those nets are timed only in ``shift``, with 1.0 ns of the
+5 ns cycle outside the block, and meet it. Every ASAP7 scan flop has only QN, so each
 stage inverts in shift. A flop at an odd position from ``scan_in`` holds the
 inverse of the bit shifted in, and a chain of odd length ends on an
 inverter, so that ``scan_out`` repeats ``scan_in`` as many cycles later as
@@ -965,5 +992,7 @@ not met yet stand in ``signoff/pending`` with their figures.
 
 The RTL was frozen at commit 352de60. A later change to the RTL needs a
 reason from a report, a review finding or a failing test, named in its
-commit. One such change followed: the top's root clock gate (Section 6.4),
-for the idle-power check that failed at 27.7% in run checks-1.
+commit. Two such changes followed: the top's root clock gate (Section 6.4),
+for the idle-power check that failed at 27.7% in run checks-1, and the
+top's scan ports widened from 36 to 51 chains (Section 6.3), for
+unbalanced chains found in the design review (Design review, Section 3).

@@ -13,6 +13,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
+# The top's own chains against the longest chain of a block
+BLOCK_CHAIN_MARGIN = 1.10
+
 
 class CheckError(Exception):
     pass
@@ -726,7 +729,7 @@ class Netlist:
         raise CheckError(f"clock of {inst} passes over 64 gates")
 
 
-def check_scan(report, settings, design, masters, chains_path):
+def check_scan(report, settings, design, masters, chains_path, block_chains_paths):
     chains = read_chains(chains_path)
     netlist = Netlist(design, masters)
     expected = setting(settings, "scan_chains")
@@ -747,6 +750,23 @@ def check_scan(report, settings, design, masters, chains_path):
         report.check(lengths and max(lengths) - min(lengths) <= 1,
                      f"{len(lengths)} chains on {clock} balanced: {min(lengths, default=0)} "
                      f"to {max(lengths, default=0)} flops")
+
+    # At the top the blocks' chains come first on the scan ports, and no
+    # chain of the top's own is over 10% longer than the longest block chain.
+    if block_chains_paths:
+        blocks = sum(1 for component in design["components"].values()
+                     if component["master"] in setting(settings, "block_masters"))
+        block_lengths = [chain["length"] for path in block_chains_paths for chain in read_chains(path)]
+        block_bits = blocks * len(block_lengths) // len(block_chains_paths)
+        width = sum(1 for name in design["pins"] if name.startswith("scan_in["))
+        report.check(sorted(clock_of_bit) == list(range(block_bits, width)),
+                     f"own chains on scan_in[{block_bits}] to scan_in[{width - 1}] after "
+                     f"{block_bits} block chains")
+        ceiling = BLOCK_CHAIN_MARGIN * max(block_lengths)
+        longest = max(chain["length"] for chain in chains)
+        report.check(longest <= ceiling,
+                     f"longest own chain {longest} flops, at most {ceiling:.0f} "
+                     f"({BLOCK_CHAIN_MARGIN:.2f} times the longest block chain, {max(block_lengths)})")
 
     for chain in chains:
         bit = chain["bit"]
@@ -807,6 +827,8 @@ def main():
     parser.add_argument("--stage", default=environment.get("STAGE", "detail_place"),
                         help="placed stage whose DEF is checked, from the scan stitch on")
     parser.add_argument("--tech", type=Path, default=environment.get("TECH_DIR", ROOT / "build" / "tech"))
+    parser.add_argument("--block-chains", type=Path, action="append",
+                        help="chain list of a block, in place of its build folder's")
     arguments = parser.parse_args()
     if not arguments.design:
         parser.error("no design given and DESIGN unset")
@@ -856,7 +878,9 @@ def main():
         print("scan")
         # From the clock tree on, the chains follow the tree stage's order
         chains = "scan_chains.cts.txt" if arguments.stage in ROUTED_STAGES else "scan_chains.txt"
-        check_scan(report, settings, design, masters, build / chains)
+        block_chains = arguments.block_chains or [build.parent / master / chains
+                                                  for master in setting(settings, "block_masters")]
+        check_scan(report, settings, design, masters, build / chains, block_chains)
     except (CheckError, OSError, KeyError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
         print(f"check_floorplan: FAIL, cannot check: {error}")
         return 1

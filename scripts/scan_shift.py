@@ -213,7 +213,7 @@ def pattern_bits(bit, length):
     bits = []
     for index in range(length):
         if index < WALK_BITS:
-            bits.append(int(index == 4 + bit % 48))
+            bits.append(int(index == 4 + bit))
         elif index < WALK_BITS + ALTERNATE_BITS:
             bits.append((index + bit) % 2)
         else:

@@ -131,10 +131,12 @@ set scan_enable_port scan_en
 set scan_enable_buffer BUFx6f_ASAP7_75t_R
 set scan_enable_fanout 24
 
-# Chains 0 to 31 run through the blocks
+# Chains 0 to 31 run through the blocks. The top's own chains are no
+# longer than a block's 907 flops: 13,791 clk flops on 16 chains and 2,287
+# ctrl_clk flops on 3.
 set scan_chains {
-    clk      {32 33 34}
-    ctrl_clk {35}
+    clk      {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46 47}
+    ctrl_clk {48 49 50}
 }
 
 # ---------------------------------------------------------------------------

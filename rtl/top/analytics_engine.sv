@@ -8,8 +8,8 @@ module analytics_engine (
   input  logic         ctrl_clk,
   input  logic         ctrl_rst_n,
   input  logic         scan_en,
-  input  logic [35:0]  scan_in,
-  output logic [35:0]  scan_out,
+  input  logic [50:0]  scan_in,
+  output logic [50:0]  scan_out,
 
   // control port
   input  logic [11:0]  s_axil_awaddr,
@@ -702,10 +702,10 @@ module analytics_engine (
   );
 
   // the top's own chains are stitched by the flow
-  assign scan_out[35:32] = 4'd0;
+  assign scan_out[50:32] = 19'd0;
 
   logic unused_inputs;
   assign unused_inputs = ^{s_axil_awaddr[1:0], s_axil_araddr[1:0], s_axil_awprot, s_axil_arprot, s_axil_wstrb, m_axi_rid[5:4], m_axi_rresp[0],
-                           m_axi_rlast, m_axi_bid[5:2], m_axi_bresp[0], scan_in[35:32], wrreq_slot};
+                           m_axi_rlast, m_axi_bid[5:2], m_axi_bresp[0], scan_in[50:32], wrreq_slot};
 
 endmodule

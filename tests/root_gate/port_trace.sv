@@ -2,11 +2,11 @@
 // port_trace.sv : every output of the engine, written at each clk edge
 // ===========================================================================
 // Bound into analytics_engine by the root clock gate's comparison
-// (tests/root_gate/compare.sh); the file is named by +trace=FILE.
+// (scripts/check_root_gate.sh); the file is named by +trace=FILE.
 
 module port_trace (
   input logic         clk,
-  input logic [35:0]  scan_out,
+  input logic [50:0]  scan_out,
   input logic         s_axil_awready,
   input logic         s_axil_wready,
   input logic [1:0]   s_axil_bresp,

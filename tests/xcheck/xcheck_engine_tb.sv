@@ -32,7 +32,7 @@ module xcheck_engine_tb;
   // Design at idle inputs
   // ---------------------------------------------------------------------------
 
-  logic [35:0]  scan_out;
+  logic [50:0]  scan_out;
   logic         s_axil_awready;
   logic         s_axil_wready;
   logic [1:0]   s_axil_bresp;
@@ -62,7 +62,7 @@ module xcheck_engine_tb;
     .ctrl_clk       (ctrl_clk),
     .ctrl_rst_n     (ctrl_rst_n),
     .scan_en        (1'b0),
-    .scan_in        (36'd0),
+    .scan_in        (51'd0),
     .scan_out       (scan_out),
     .s_axil_awaddr  (12'd0),
     .s_axil_awprot  (3'd0),
