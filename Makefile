@@ -36,7 +36,7 @@ PE_ABSTRACT_FROM := final
         equiv-pe-placed equiv-top ci ci-flow ci-function-pe ci-function-top ci-early-pe \
         ci-early-top ci-floorplan signoff clean design-files FORCE \
         checks xcheck scan-shift-pe scan-shift-top vt-share gated-share withdrawn flat-timing \
-        idle-power idle-power-pe idle-power-top floorplan-check root-gate
+        idle-power idle-power-pe idle-power-top floorplan-check root-gate count-instances
 
 all: place-pe
 
@@ -305,7 +305,7 @@ ci-floorplan: build/$(PE)/$(CI_STAGE).odb
 # ---------------------------------------------------------------------------
 
 checks: xcheck root-gate scan-shift-pe scan-shift-top vt-share gated-share withdrawn flat-timing \
-        idle-power floorplan-check
+        idle-power floorplan-check count-instances
 
 # Outline, utilization, aspect, channels, keep-outs, pins, layers and scan
 # stitch of each routed level
@@ -315,6 +315,10 @@ floorplan-check: build/$(PE)/final.odb build/$(TOP)/final.odb
 
 xcheck:
 	SIM_RUN='$(SIM_RUN)' tools/xcheck.sh
+
+# Placed instances of each level by origin, and the engine's total
+count-instances: build/$(PE)/final.odb build/$(TOP)/final.odb $(PE_ABSTRACT)
+	python3 scripts/count_instances.py --stage final
 
 # The top's ports with its root clock gate and with the gate held open
 root-gate:
