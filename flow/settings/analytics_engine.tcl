@@ -297,4 +297,4 @@ set physical_cells         {TAPCELL* FILLER* DECAP*}
 set gds_black_boxes        {fakeregfile*}
 
 # Layout picture, in pixels across
-set picture_width          800
+set picture_width          480
