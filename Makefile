@@ -381,12 +381,14 @@ build/flat/%.rpt: build/$(TOP)/final.odb build/$(PE)/final.odb scripts/flat_timi
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# Every level to GDS, then the full sign-off, partition first
+# Every level to GDS, then the full sign-off, partition first. A release
+# run records its figures: make -j3 signoff checks SIGNOFF_ARGS='--record -j 10'
+SIGNOFF_ARGS :=
 signoff: build/$(PE)/final.odb build/$(PE)/equiv/final/PASS $(PE_VIEWS) \
          build/$(TOP)/final.odb build/$(TOP)/equiv/final/PASS $(TOP_VIEWS)
 	scripts/check_withdrawn.sh
-	signoff run signoff/$(PE).toml
-	signoff run signoff/$(TOP).toml
+	signoff run $(SIGNOFF_ARGS) signoff/$(PE).toml
+	signoff run $(SIGNOFF_ARGS) signoff/$(TOP).toml
 
 # ---------------------------------------------------------------------------
 # Clean
