@@ -36,7 +36,7 @@ PE_ABSTRACT_FROM := final
         equiv-pe-placed equiv-top ci ci-flow ci-function-pe ci-function-top ci-early-pe \
         ci-early-top ci-floorplan signoff clean design-files FORCE \
         checks xcheck scan-shift-pe scan-shift-top vt-share gated-share withdrawn flat-timing \
-        idle-power idle-power-pe idle-power-top floorplan-check root-gate count-instances
+        idle-power idle-power-pe idle-power-top floorplan-check root-gate count-instances stall-lines
 
 all: place-pe
 
@@ -305,7 +305,7 @@ ci-floorplan: build/$(PE)/$(CI_STAGE).odb
 # ---------------------------------------------------------------------------
 
 checks: xcheck root-gate scan-shift-pe scan-shift-top vt-share gated-share withdrawn flat-timing \
-        idle-power floorplan-check count-instances
+        idle-power floorplan-check count-instances stall-lines
 
 # Outline, utilization, aspect, channels, keep-outs, pins, layers and scan
 # stitch of each routed level
@@ -319,6 +319,10 @@ xcheck:
 # Placed instances of each level by origin, and the engine's total
 count-instances: build/$(PE)/final.odb build/$(TOP)/final.odb $(PE_ABSTRACT)
 	python3 scripts/count_instances.py --stage final
+
+# Lines held at a write stall in the bench's reorder run
+stall-lines:
+	scripts/check_stall_lines.sh build/checks/stall_lines
 
 # The top's ports with its root clock gate and with the gate held open
 root-gate:

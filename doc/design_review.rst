@@ -246,14 +246,21 @@ run rebuild-1, one ``make signoff`` from a clean checkout (``runs/``).
        at 1), #16 (``ctrl_crossing`` ``cpl_free``), #93 (``pe_merge``
        ``available_q`` after reset).
      - minor
-     - Better tests (Section 5 of the test plan).
-     - rebuild-1 mutants check
+     - A directed case in the dispatch run kills #16: three completions one
+       cycle apart across a ``ctrl_clk`` edge. #13 and #93 survive, for the
+       reasons in Section 5 of the test plan: #13 only holds the root clock
+       gate open, which no port shows, and the bench may not reach inside
+       the design; #93 needs a record in the merge's consumer register in a
+       reset cycle after the first, which a reset of 16 cycles never has.
+     - rebuild-1 mutants check (28 of 30 and 19 of 20 at the top)
    * - P6
      - A bench check never seen to fail: the lower bound of 4 lines held at
        the top when a PE's writes stall.
      - minor
-     - A bad input in ``tests/cases/checks/`` on which it fails.
-     - test plan, Section 5
+     - ``tests/cases/checks/short_write_credits.sed`` starts the PE with 5
+       write credits in place of 8; the check fails on it (3 lines held)
+       and every other run passes.
+     - ``make stall-lines``, test plan Section 3
    * - P7
      - The partition's picture could not be read: cell shapes past the
        inner rectangle and no telling which outline is the core.
@@ -261,6 +268,18 @@ run rebuild-1, one ``make signoff`` from a clean checkout (``runs/``).
      - Both pictures draw the die and the core outlines apart and name the
        macros.
      - ``make pictures``
+   * - P8
+     - Completion order. The interface gave completions of different PEs
+       in the order of finishing. A directed case written for P5 found that
+       two completions that finish in one ``ctrl_clk`` cycle enter the
+       queue lowest PE first when the first of three finishes in the
+       second ``clk`` cycle of a ``ctrl_clk`` cycle.
+     - minor
+     - The interface gives the order of finishing across ``ctrl_clk``
+       cycles and leaves the order within one ``ctrl_clk`` cycle free
+       (Ports and registers, Section 3.3). Firmware reads each completion's
+       tag, so no user of the queue depends on that order.
+     - dispatch (three completions across a ``ctrl_clk`` edge)
 
 4. Review of the scan port change
 =================================

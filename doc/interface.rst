@@ -354,8 +354,10 @@ completion first.
 Tasks leave the task queue in the order of their ``SUBMIT`` writes. The task
 at the head goes to the lowest-numbered PE that is free. A PE is free when
 its ready output is high and it has not been given a task since its last
-``done`` pulse. Completions of different PEs enter the completion queue in
-the order in which they finish, which is not the submission order.
+``done`` pulse. Completions of different PEs that finish in different
+``ctrl_clk`` cycles enter the completion queue in the order in which they
+finish, which is not the submission order. The order of completions that
+finish in the same ``ctrl_clk`` cycle is free.
 
 4. PE ports
 ===========
