@@ -343,12 +343,19 @@ gated-share: build/$(PE)/synth/netlist.v build/$(PE)/detail_place.odb build/$(TO
 	scripts/check_gating.sh $(PE)=build/$(PE)/synth/netlist.v $(PE)=build/$(PE)/detail_place.def \
 	    $(TOP)=build/$(TOP)/synth/netlist.v
 
-withdrawn:
+# Every netlist, DEF and GDS of both levels, once all are built
+withdrawn: build/$(PE)/final.odb build/$(PE)/equiv/final/PASS $(PE_VIEWS) \
+           build/$(TOP)/final.odb build/$(TOP)/equiv/final/PASS $(TOP_VIEWS)
 	scripts/check_withdrawn.sh
 
 # Idle against full-load cell power, from sign-off's power check on the
 # bench's two windows (signoff/<level>-load.toml and -idle.toml)
 idle-power: idle-power-pe idle-power-top
+
+# The top's power reads the partition's, so its runs follow the partition's
+# sign-off.
+idle-power-pe: build/$(PE)/final.odb $(PE_VIEWS)
+idle-power-top: build/$(TOP)/final.odb $(PE_VIEWS) | $(SIGNOFF_OUT)/$(PE)/report.json
 
 idle-power-pe idle-power-top: idle-power-%:
 	signoff run signoff/$(LEVEL_$*)-load.toml --only power --out $(SIGNOFF_OUT)/$(LEVEL_$*)-load
@@ -388,10 +395,17 @@ build/flat/%.rpt: build/$(TOP)/final.odb build/$(PE)/final.odb scripts/flat_timi
 # Every level to GDS, then the full sign-off, partition first. A release
 # run records its figures: make -j3 signoff checks SIGNOFF_ARGS='--record -j 10'
 SIGNOFF_ARGS :=
-signoff: build/$(PE)/final.odb build/$(PE)/equiv/final/PASS $(PE_VIEWS) \
-         build/$(TOP)/final.odb build/$(TOP)/equiv/final/PASS $(TOP_VIEWS)
-	scripts/check_withdrawn.sh
+SIGNOFF_INPUTS := $(wildcard signoff/*.toml) signoff/pending $(wildcard constraints/*.sdc) \
+                  $(wildcard tb/*.sv) $(wildcard tests/cases/*.case) $(wildcard rtl/*/*.sv)
+
+# The partition's run is redone when its layout, views, RTL, bench or
+# configuration change; the top's run reads its verdict.
+$(SIGNOFF_OUT)/$(PE)/report.json: build/$(PE)/final.odb build/$(PE)/equiv/final/PASS $(PE_VIEWS) \
+                                  $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_ARGS) signoff/$(PE).toml
+
+signoff: $(SIGNOFF_OUT)/$(PE)/report.json withdrawn \
+         build/$(TOP)/final.odb build/$(TOP)/equiv/final/PASS $(TOP_VIEWS)
 	signoff run $(SIGNOFF_ARGS) signoff/$(TOP).toml
 
 # ---------------------------------------------------------------------------

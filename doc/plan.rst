@@ -947,7 +947,8 @@ scan_swap         flops swapped for scan flops, gate test enables      ``flow/sc
                   joined to ``scan_en``
 global_place      timing-driven global placement                       ``flow/global_place.tcl``
 scan_stitch       chains stitched by location                          ``flow/scan_stitch.tcl``
-detail_place      legalization, repair, placed timing report           ``flow/detail_place.tcl``
+detail_place      port buffers, scan enable tree, limit repair,        ``flow/detail_place.tcl``
+                  legalization, placed timing report
 cts               clock trees, macro clocks taken early, repair        ``flow/cts.tcl``
 route             global route, antenna repair, detailed route         ``flow/route.tcl``
 eco               repair of the last violations on the routed design   ``flow/eco.tcl``
@@ -978,6 +979,24 @@ the top therefore holds the buffer port's inputs and ``rst_n`` 40 ps
 later than their budgets. Every repair of slew, capacitance and fanout
 limits runs with ``scan_en`` free of its case analysis, since sign-off
 reads the slews of its tree in both modes.
+
+``scan_en`` reaches every scan flop and clock gate (16,437 pins at the top,
+8,482 in the partition), so it gets a tree of its own at detailed
+placement. The buffers that placement's repair put on it are taken out,
+the pins are split in halves across the longer side of their box until a
+group holds at most 24, and each group gets one ``BUFx6f_ASAP7_75t_R`` at
+its centre; the buffers are grouped the same way, level by level, up to
+the port buffer. The top's tree has 716 buffers in three levels. Limit
+repair on routed wires then runs only on nets that break a limit: it sizes
+up their drivers and splits the loads of a net that still breaks behind
+two buffers. The general repair, which buffers nets that break nothing,
+runs only at detailed placement and after the clock tree.
+
+Every stage writes the cells that it inserts, each with its cause (tap,
+tie, port, scan, scan enable, tree, limit, setup, hold, fill), and the
+cells that it removes, to ``build/<level>/cells/<stage>.txt``. A cell that
+no cause names stops the stage. ``scripts/count_instances.py`` reads these
+files for the placed count of each level and of the engine.
 
 11. Sign-off
 ============
