@@ -371,12 +371,73 @@ the stage does not give.
      - \-
      - 0
      - \-
+   * - top-route-9
+     - 160ca3f
+     - PE, top
+     - to GDS again, figures before the change
+     - +36.1
+     - 0
+     - +12.1
+     - 2
+     - 0
+     - 81,298
+   * - top-route-10
+     - 9d0dff7
+     - PE, top
+     - to GDS, scan enable tree, narrow limit repair, 51 chains
+     - +14.9
+     - 0
+     - +12.1
+     - 56
+     - 0
+     - 80,551
+   * - checks-5
+     - 9d0dff7
+     - PE, top
+     - count, floorplan, scan shift, flat timing
+     - +10.2
+     - 0
+     - +7.8
+     - \-
+     - \-
+     - \-
+   * - pe-signoff-9
+     - 9d0dff7
+     - PE
+     - sign-off on top-route-10
+     - +34.3
+     - 0
+     - +7.2
+     - \-
+     - 0
+     - \-
+   * - top-signoff-7
+     - 9d0dff7
+     - top
+     - timing and electrical checks only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - bench-5
+     - 3a37c30
+     - top
+     - bench and mutants with the completion-order case
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 The records of these runs follow in this folder, one file a run;
 top-signoff-2 is recorded with top-signoff-1, pe-signoff-3 and pe-signoff-4
 with pe-signoff-2, top-route-3 with top-signoff-3, pe-signoff-6 and checks-1 with
-top-signoff-4, and every run from pe-signoff-7 to top-signoff-5 with
-top-signoff-6.
+top-signoff-4, every run from pe-signoff-7 to top-signoff-5 with
+top-signoff-6, and every run from top-route-9 to bench-5 with
+top-route-10.
 
 .. [1] Both ran from the working tree before its commit, with the flow
    of f9eeab3 and the memory-gate search of 85e39c0: top-route-4 on the
