@@ -252,7 +252,7 @@ run rebuild-1, one ``make signoff`` from a clean checkout (``runs/``).
        gate open, which no port shows, and the bench may not reach inside
        the design; #93 needs a record in the merge's consumer register in a
        reset cycle after the first, which a reset of 16 cycles never has.
-     - rebuild-1 mutants check (28 of 30 and 19 of 20 at the top)
+     - rebuild-1 mutants check (29 of 30 and 19 of 20 at the top)
    * - P6
      - A bench check never seen to fail: the lower bound of 4 lines held at
        the top when a PE's writes stall.

@@ -64,7 +64,8 @@ entries, 24,583 at 11 and 25,545 at 12, so ``QUERY_ENTRIES`` is 11. The top
 reports it in ``CONFIG`` and checks ``qcount`` against it.
 
 The planned sizes were corrected after the first synthesis. The top was
-first estimated at 14,000 cells and synthesizes to 34,461. Most of the
+first estimated at 14,000 cells and synthesized to 34,461 (34,790 since
+the scan port change of Section 6.3). Most of the
 difference is the four write buffers of 8 records each, which are held in
 flops (8,192 flops and their multiplexers) and which the first estimate
 left out. The top's planned size is therefore 35,000 cells, and its
