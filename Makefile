@@ -36,7 +36,7 @@ PE_ABSTRACT_FROM := final
         equiv-pe-placed equiv-top ci ci-flow ci-function-pe ci-function-top ci-early-pe \
         ci-early-top ci-floorplan signoff clean design-files FORCE \
         checks xcheck scan-shift-pe scan-shift-top vt-share gated-share withdrawn flat-timing \
-        idle-power idle-power-pe idle-power-top floorplan-check root-gate count-instances stall-lines
+        idle-power idle-power-pe idle-power-top floorplan-check root-gate count-instances stall-lines handoff memory-release cycle-counts
 
 all: place-pe
 
@@ -305,7 +305,7 @@ ci-floorplan: build/$(PE)/$(CI_STAGE).odb
 # ---------------------------------------------------------------------------
 
 checks: xcheck root-gate scan-shift-pe scan-shift-top vt-share gated-share withdrawn flat-timing \
-        idle-power floorplan-check count-instances stall-lines
+        idle-power floorplan-check count-instances stall-lines cycle-counts
 
 # Outline, utilization, aspect, channels, keep-outs, pins, layers and scan
 # stitch of each routed level
@@ -319,6 +319,14 @@ xcheck:
 # Placed instances of each level by origin, and the engine's total
 count-instances: build/$(PE)/final.odb build/$(TOP)/final.odb $(PE_ABSTRACT)
 	python3 scripts/count_instances.py --stage final
+
+# Results of the memory release: the withdrawn shape in no built netlist,
+# DEF or GDS, and every task's cycle count as the reference model gives it
+memory-release: withdrawn cycle-counts
+
+cycle-counts:
+	signoff run signoff/$(TOP).toml --only bench --out $(SIGNOFF_OUT)/cycles
+	python3 scripts/check_cycles.py $(SIGNOFF_OUT)/cycles/bench
 
 # Lines held at a write stall in the bench's reorder run
 stall-lines:
@@ -389,6 +397,81 @@ build/flat/%.rpt: build/$(TOP)/final.odb build/$(PE)/final.odb scripts/flat_timi
 	mv $@.new $@
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# Every view that chip integration takes, in one folder with a manifest
+HANDOFF := build/handoff
+CORNERS := ss tt ff
+
+# $(call handoff_copy,TARGET,SOURCE,PREREQUISITE)
+define handoff_copy
+$(HANDOFF)/$(1): $(3)
+	@mkdir -p $$(@D)
+	cp $(2) $$@
+HANDOFF_FILES += $(HANDOFF)/$(1)
+endef
+
+# $(call handoff_timing,DESIGN,MODE,CORNER)
+define handoff_timing
+$(HANDOFF)/timing/$(1).$(2).$(3).rpt: build/$(1)/final.odb scripts/handoff_views.tcl \
+        constraints/$(1).$(2).sdc $(BLOCK_VIEWS_$(1))
+	@mkdir -p $$(@D) build/$(1)/logs
+	DESIGN=$(1) TECH_DIR=$(TECH_DIR) MODE=$(2) CORNER=$(3) REPORT=$$@.new \
+	    $$(PNR_RUN) scripts/handoff_views.tcl > build/$(1)/logs/handoff.$(2).$(3).log 2>&1 \
+	    || { tail -20 build/$(1)/logs/handoff.$(2).$(3).log; exit 1; }
+	mv $$@.new $$@
+HANDOFF_FILES += $(HANDOFF)/timing/$(1).$(2).$(3).rpt
+endef
+
+# $(call handoff_netlist,DESIGN)
+define handoff_netlist
+$(HANDOFF)/netlist/$(1).lvs.v: build/$(1)/final.odb scripts/handoff_views.tcl
+	@mkdir -p $$(@D) build/$(1)/logs
+	DESIGN=$(1) TECH_DIR=$(TECH_DIR) NETLIST=$$@ \
+	    $$(PNR_RUN) scripts/handoff_views.tcl > build/$(1)/logs/handoff.netlist.log 2>&1 \
+	    || { tail -20 build/$(1)/logs/handoff.netlist.log; rm -f $$@; exit 1; }
+HANDOFF_FILES += $(HANDOFF)/netlist/$(1).lvs.v
+endef
+
+HANDOFF_FILES :=
+VIEWS_$(PE)  := $(PE_VIEWS)
+VIEWS_$(TOP) := $(TOP_VIEWS)
+
+$(foreach design,$(PE) $(TOP),\
+    $(eval $(call handoff_netlist,$(design)))\
+    $(eval $(call handoff_copy,gds/$(design).gds,build/$(design)/final.gds,build/$(design)/final.odb))\
+    $(eval $(call handoff_copy,netlist/$(design).v,build/$(design)/final.v,build/$(design)/final.odb))\
+    $(eval $(call handoff_copy,scan/$(design).scan_chains.txt,build/$(design)/scan_chains.cts.txt,\
+        build/$(design)/final.odb))\
+    $(eval $(call handoff_copy,equiv/$(design).final.json,build/$(design)/equiv/final/report.json,\
+        build/$(design)/equiv/final/PASS))\
+    $(eval $(call handoff_copy,lef/$(design).lef,build/$(design)/abstract/$(design).lef,$(VIEWS_$(design))))\
+    $(foreach corner,$(CORNERS),\
+        $(eval $(call handoff_copy,spef/$(design).$(corner).spef,\
+            build/$(design)/parasitics/final.$(corner).spef,build/$(design)/final.odb))\
+        $(eval $(call handoff_copy,lib/$(design).$(corner).lib,\
+            build/$(design)/abstract/$(design).$(corner).lib,$(VIEWS_$(design)))))\
+    $(foreach mode,func shift,\
+        $(eval $(call handoff_copy,sdc/$(design).$(mode).sdc,constraints/$(design).$(mode).sdc,\
+            constraints/$(design).$(mode).sdc))\
+        $(foreach corner,ss ff,$(eval $(call handoff_timing,$(design),$(mode),$(corner))))))
+$(eval $(call handoff_copy,memories.txt,$(TECH_DIR)/memories.txt,$(TECH_DIR)/tech.tcl))
+
+handoff: $(HANDOFF)/MANIFEST.txt
+
+# Each file with its size and SHA-256, and the commit it was built from
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES)
+	{ echo "# hand-off views of the analytics engine, commit $$(git describe --always --dirty)"; \
+	  echo "# bytes  sha256  file"; \
+	  cd $(HANDOFF) && find . -type f ! -name MANIFEST.txt -printf '%P\n' | sort \
+	    | while read -r file; do \
+	          printf '%s  %s  %s\n' "$$(stat -c %s "$$file")" "$$(sha256sum "$$file" | cut -d' ' -f1)" "$$file"; \
+	      done; } > $@.new
+	mv $@.new $@
+	@echo "handoff: $$(grep -vc '^#' $@) files in $(HANDOFF)"
+
+# ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
@@ -404,7 +487,7 @@ $(SIGNOFF_OUT)/$(PE)/report.json: build/$(PE)/final.odb build/$(PE)/equiv/final/
                                   $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_ARGS) signoff/$(PE).toml
 
-signoff: $(SIGNOFF_OUT)/$(PE)/report.json withdrawn \
+signoff: $(SIGNOFF_OUT)/$(PE)/report.json withdrawn handoff \
          build/$(TOP)/final.odb build/$(TOP)/equiv/final/PASS $(TOP_VIEWS)
 	signoff run $(SIGNOFF_ARGS) signoff/$(TOP).toml
 
