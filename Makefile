@@ -464,7 +464,7 @@ handoff: $(HANDOFF)/MANIFEST.txt
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES)
 	{ echo "# hand-off views of the analytics engine, commit $$(git describe --always --dirty)"; \
 	  echo "# bytes  sha256  file"; \
-	  cd $(HANDOFF) && find . -type f ! -name MANIFEST.txt -printf '%P\n' | sort \
+	  cd $(HANDOFF) && find . -type f ! -name 'MANIFEST.txt*' -printf '%P\n' | sort \
 	    | while read -r file; do \
 	          printf '%s  %s  %s\n' "$$(stat -c %s "$$file")" "$$(sha256sum "$$file" | cut -d' ' -f1)" "$$file"; \
 	      done; } > $@.new

@@ -10,102 +10,174 @@ Analytics engine: integration notes
 ===========
 
 The engine is delivered as one hard block, ``analytics_engine``, which
-contains four copies of the hardened partition ``analytics_pe``. The views
-are built by ``make`` from this repository and the installed ASAP7 kit.
+contains four copies of the hardened partition ``analytics_pe``. Every
+view is built from this repository and the installed ASAP7 kit by ``make
+handoff``, which ``make signoff`` also reaches, into ``build/handoff/``.
+``MANIFEST.txt`` there gives each file's size and SHA-256 and the commit
+it was built from. Nothing built is committed.
 
-The hand-off views are listed below.
+The hand-off views are listed below. ``<level>`` is ``analytics_engine`` or
+``analytics_pe``, ``<c>`` is the corner (``ss``, ``tt`` or ``ff``) and
+``<m>`` the mode (``func`` or ``shift``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 24 40 36
 
    * - View
      - File
-     - Made by
+     - Content
    * - GDS
-     - ``build/analytics_engine/final.gds``
-     - ``make signoff``
-   * - LEF abstract
-     - ``build/analytics_engine/abstract/analytics_engine.lef``
-     - ``make abstract-top``, ``make signoff``
-   * - Liberty, per corner
-     - ``build/analytics_engine/abstract/analytics_engine.<c>.lib``
-     - ``make abstract-top``, ``make signoff``
-   * - Netlist
-     - ``build/analytics_engine/final.v``
-     - ``make signoff``
+     - ``gds/<level>.gds``
+     - streamed with the kit's layer map; the top holds the partition's
+       GDS; memories are black boxes (the kit has no layout for them)
+   * - Netlist for timing and equivalence
+     - ``netlist/<level>.v``
+     - final netlist without taps and fill
+   * - Netlist for LVS
+     - ``netlist/<level>.lvs.v``
+     - every cell, taps and fill included, with supply pins
    * - Parasitics
-     - ``build/analytics_engine/parasitics/final.<c>.spef``
-     - ``make signoff``
+     - ``spef/<level>.<c>.spef``
+     - extracted from the final layout; ASAP7 has one set of extraction
+       rules, so the three files hold the same extraction
+   * - Timing reports
+     - ``timing/<level>.<m>.<c>.rpt``
+     - final layout with its parasitics: setup at SS, hold at SS and FF,
+       the five worst paths of each clock group
+   * - LEF abstract
+     - ``lef/<level>.lef``
+     - the partition's is the one the top was built and timed with
+   * - Liberty
+     - ``lib/<level>.<c>.lib``
+     - each written in a session with one corner loaded, from the
+       functional SDC without its driving cells
    * - Constraints
-     - ``constraints/analytics_engine.func.sdc``, ``constraints/analytics_engine.shift.sdc``
-     - in the repository
+     - ``sdc/<level>.<m>.sdc``
+     - the SDC of each mode, in ps and fF
    * - Memory list
-     - ``build/tech/memories.txt``
-     - ``make tech``
+     - ``memories.txt``
+     - rebuilt from the kit by the technology set-up; it leaves out
+       ``fakeram_256x128``, which the memory release withdraws
+   * - Equivalence
+     - ``equiv/<level>.final.json``
+     - proof of the final netlist against the RTL, with ``scan_en`` at 0
+   * - Scan chains
+     - ``scan/<level>.scan_chains.txt``
+     - each chain's flops in order, with their inversion
 
-``<c>`` is the corner: ``ss``, ``tt`` or ``ff``. The engine's Liberty views
-are written from the routed top with its extracted parasitics, one corner
-a session, from the functional SDC without its driving cells. At SS they
-give a clock tree path of 400 to 537 ps from ``clk`` to the registers
-(build of commit 78ad1c6).
+The timing reports come from the flow's own timer and read slightly
+differently from sign-off, whose figures are in the README. The engine's
+Liberty views give the clock tree path from ``clk`` at each corner; at SS
+the mean arrival at the registers near the ports is 569 ps for ``clk`` and
+522 ps for ``ctrl_clk`` (run rebuild-1).
 
-The partition's own views (``build/analytics_pe/abstract/``) are the ones
-that the top was built and timed with. Each Liberty view is written in a
-session that loads one corner only.
+2. Outline and pins
+===================
 
-The memory list is rebuilt from the kit by ``scripts/tech_setup.tcl`` and
-leaves out ``fakeram_256x128``, which the memory release withdraws.
-``scripts/check_withdrawn.sh`` fails if any netlist, DEF or GDS under
-``build/`` instantiates it.
+The die is 559.818 x 280.800 um with the core 2.16 um inside it. The four
+partitions stand in one row along the north edge, each 131.274 x
+129.600 um. The buffer port (``m_axi_*``, ``clk``, ``rst_n``, 1,217 pins) lies
+in the middle 50% of the south edge on M3 and M5. The control port, the
+interrupt, ``ctrl_clk``, ``ctrl_rst_n`` and the scan ports (218 pins) lie on
+the west edge below the partition row, on M4. Signals route on M2 to M7
+inside the block; M8 and M9 carry its power mesh.
 
-2. Clocks and resets
+3. Port budgets
+===============
+
+The port budgets follow from the requirements' placement of the
+neighbours. The buffer controller is adjacent to the south edge and drives
+and samples the buffer port with 400 ps of the 1 ns cycle, so the block
+keeps 600 ps for its own logic on each side. The control port's neighbour
+is across the die, so the control port and the interrupt have 1.0 ns of
+the 2 ns ``ctrl_clk`` cycle outside the block. The scan ports have 1.0 ns of
+the 5 ns shift cycle in ``shift`` and 400 ps of the core cycle in ``func``.
+Every input delay counts from the mean clock arrival at the registers
+that the port reaches, since that is where the chip's clock lands on
+them. Inputs of the buffer and control ports are driven by
+``BUFx2_ASAP7_75t_R`` in ``func`` and every other input by
+``BUFx4_ASAP7_75t_R``; every output drives 4 fF.
+
+4. Clocks and resets
 ====================
 
 ``clk`` (1.0 GHz) and ``ctrl_clk`` (500 MHz) must come from one source, with
 ``ctrl_clk`` divided by two and rising with every other rising edge of
-``clk``. The engine has no synchronizer, and every path between the two
-clocks is timed as a synchronous path of 1 ns. The divider and the skew
-between the two clock pins at the block boundary belong to the chip's
-clock plan, which must keep the two within the block's hold margin at the
-crossing registers.
+``clk``. The engine has no synchronizer: every path between the two clocks
+is timed as a synchronous path of one ``clk`` cycle, with the two clock
+pins taken at the same instant. Skew between the two pins at the block
+boundary therefore comes straight off the crossing paths' setup and hold
+slack, so the chip's clock plan must deliver them as one balanced clock.
+The worst crossing paths are in ``timing/analytics_engine.func.ff.rpt``.
+Inside the block the port registers of ``clk`` lie within 25 ps of their
+mean arrival, and those of ``ctrl_clk`` within 8 ps.
 
 ``rst_n`` is synchronous to ``clk`` and is also the buffer port's ARESETn.
 It must be held low for at least 16 ``clk`` cycles. ``ctrl_rst_n`` is
 synchronous to ``ctrl_clk`` and is the control port's ARESETn. It must be
 held low for at least 8 ``ctrl_clk`` cycles. Either reset can be asserted
-alone (Analytics engine: implementation plan, Section 6.2).
+alone. Each crossing then returns to idle at both ends, the control
+domain reports the tasks that a core reset loses, and no port accepts a
+transfer while the logic behind it is in reset (Analytics engine: ports
+and registers, Section 2; implementation plan, Section 6.2).
 
-3. Placement and budgets
-========================
+A root clock gate stops the top's core clock while no task is queued or
+running. It opens for a queued task and during reset, so the chip needs
+no clock control of its own for the idle state.
 
-The block is about twice as wide as it is tall. The buffer port (``m_axi_*``,
-``clk``, ``rst_n``) sits in the middle of the south edge and must face the
-buffer controller, which drives and samples it with 400 ps of the cycle.
-The control port, the interrupt, ``ctrl_clk``, ``ctrl_rst_n`` and the scan
-ports sit on the west edge. The control port has 1.0 ns of the cycle
-outside the block. The scan ports have 1.0 ns of the 5 ns shift cycle in
-``shift`` and 400 ps of the core cycle in ``func``.
+5. Power
+========
 
-Signals route on M2 to M7 inside the block, beside the grid's M7 straps.
-M8 and M9 carry its power mesh, which must be joined to the chip's grid
-above it. The static drop
-inside the block, the partitions' share included, is budgeted at 3% of the
-supply with 3 mW for every active memory (Section 9 of the plan). The
-chip's grid must deliver the supply to the block's M9 straps within its
-own budget.
+The block's supply pins are its M9 straps, 1.6 um wide, a VDD and a VSS
+strap in every 10.8 um across the whole die. The chip's grid must join
+them from above. The specification allows 3% of static drop on each
+supply, with 3 mW for every active memory. Sign-off measured 1.35% on VDD
+and 1.26% on VSS inside the top, fed over its M9 pins with each partition
+at its own 25.94 mW, and 0.78% inside a partition from its own pins (run
+rebuild-1). The chip's grid must therefore keep its own drop to the M9
+straps within 0.87% on VDD, so that the sum stays within 3%. The block
+draws 168.4 mW in the bench's workload at TT; with the clock running and
+no task queued its standard cells draw 5.7% of their full-load power.
 
-4. Test
+6. Test
 =======
 
 The block has full scan with 51 chains (``scan_in[50:0]``, ``scan_out[50:0]``)
-and a common ``scan_en``. Chains 0 to 31 run through the partitions, 32 to
-47 through the top's ``clk`` flops and 48 to 50 through its ``ctrl_clk``
-flops. No chain is longer than 907 flops, so a chain load takes 907
-cycles at 5 ns. The block needs 103 tester channels for scan (51 inputs,
-51 outputs and ``scan_en``). The
-chain list of the routed block, with each flop's position and inversion,
-is ``build/<level>/scan_chains.cts.txt``, in the order that the clock-tree
-stage gave each chain (``scan_chains.txt`` holds the placed order). Shift
-runs both clocks at 200 MHz in
-phase. Every clock gate is opened by ``scan_en`` through its test enable.
+and a common ``scan_en``. Chains 0 to 31 run through the partitions (chain
+``8*k+i`` is chain ``i`` of ``u_pe<k>``), 32 to 47 through the top's ``clk``
+flops and 48 to 50 through its ``ctrl_clk`` flops. No chain mixes clocks,
+and none is longer than 907 flops, so a chain load takes 907 cycles. The
+block needs 103 tester channels for scan (51 inputs, 51 outputs and
+``scan_en``).
+
+In shift ``scan_en`` is 1, both clocks run at 200 MHz in phase, and every
+clock gate is opened by ``scan_en`` through its test enable. Every ASAP7
+scan flop drives only QN, so each stage inverts. A flop at an odd position
+holds the inverse of the bit shifted in, and each chain ends on an
+inverter or a buffer so that ``scan_out`` repeats ``scan_in`` as many cycles
+later as the chain is long. The chain lists give each flop's position and
+inversion, in the order of the routed layout.
+
+7. Estimates
+============
+
+The memories (``fakeram_256x64``, ``fakeram7_64x256`` in the partitions and
+``fakeregfile_128x64`` at the top) have a typical timing view only, which
+serves every corner, so paths into and out of them are estimates. Their
+power is the 3 mW a macro that the specification assumes. They have no
+layout, so DRC and LVS stop at their pins. At the top each partition is
+timed by its Liberty views; a flat timing run of both levels' netlists and
+parasitics at SS and FF in both modes confirms it (run rebuild-1: setup
++10.2 ps at SS, hold +7.8 ps at FF).
+
+8. Limitations and open items
+=============================
+
+The engine holds 193,085 placed instances without fill, against the
+requirements' figure of about 115,000. The top's hold slack at FF is
++3.8 ps at sign-off, on a scan shift path. Completions of two PEs that
+finish in the same ``ctrl_clk`` cycle enter the completion queue in an order
+that the interface leaves free. Two mutants of the top survive the bench,
+for the reasons in the test plan, Section 5. The open items of the release
+stand in the README.
