@@ -441,13 +441,23 @@ the stage does not give.
      - 56
      - 0
      - 80,551
+   * - release-1
+     - 0f7728e
+     - PE, top
+     - hand-off views, memory release, release runs
+     - +22.6
+     - 0
+     - +3.8
+     - \-
+     - 0
+     - \-
 
 The records of these runs follow in this folder, one file a run;
 top-signoff-2 is recorded with top-signoff-1, pe-signoff-3 and pe-signoff-4
 with pe-signoff-2, top-route-3 with top-signoff-3, pe-signoff-6 and checks-1 with
 top-signoff-4, every run from pe-signoff-7 to top-signoff-5 with
 top-signoff-6, and every run from top-route-9 to bench-5 with
-top-route-10. Run rebuild-1 has a record of its own.
+top-route-10. Runs rebuild-1 and release-1 have records of their own.
 
 .. [1] Both ran from the working tree before its commit, with the flow
    of f9eeab3 and the memory-gate search of 85e39c0: top-route-4 on the
