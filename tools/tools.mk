@@ -29,8 +29,10 @@ SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
 # Placement and routing
 # ---------------------------------------------------------------------------
 
-# A layout stage: $(PNR_RUN) flow/STAGE.tcl
-PNR_RUN = $(PNR) -exit
+# A layout stage: $(PNR_RUN) flow/STAGE.tcl. The tool's own options
+# beyond OpenROAD's commands are in PNR_OPTIONS, which every stage sources.
+PNR_OPTIONS := tools/pnr_options.tcl
+PNR_RUN = PNR_OPTIONS=$(PNR_OPTIONS) $(PNR) -exit
 
 # ---------------------------------------------------------------------------
 # Simulation
