@@ -21,3 +21,15 @@ proc clock_tree_tool_options {} {
     }
     return $options
 }
+
+# Options of global_placement beyond OpenROAD's: where a level's settings
+# give place_repair_overflow, the placer's timing repair runs only in its
+# passes at or under that overflow (laypnr's -keep_resize_below_overflow;
+# its passes stand at 0.3 and 0.18)
+proc global_place_tool_options {} {
+    set options {}
+    if {[info exists ::place_repair_overflow]} {
+        lappend options -keep_resize_below_overflow $::place_repair_overflow
+    }
+    return $options
+}
