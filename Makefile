@@ -138,7 +138,7 @@ STAGE_FILES_final := flow/corners.tcl flow/stream_gds.py
 
 # $(call layout_stage,DESIGN,STAGE)
 define layout_stage
-$(call stamp,$(2)-$(1),$(call stage_input,$(1),$(2)) flow/$(2).tcl flow/common.tcl \
+$(call stamp,$(2)-$(1),$(call stage_input,$(1),$(2)) flow/$(2).tcl flow/common.tcl $(PNR_OPTIONS) \
     flow/settings/$(1).tcl constraints/$(1).func.sdc $(TECH_DIR)/tech.tcl \
     $(BLOCK_VIEWS_$(1)) $(STAGE_FILES_$(2)),'$$(PNR_VERSION)' $(THREADS))
 
@@ -180,7 +180,7 @@ view_files_ff = build/$(PE)/abstract/$(PE).ff.lib
 
 # $(call abstract_view,CORNER)
 define abstract_view
-$(call stamp,abstract-$(1)-$(PE),build/$(PE)/$(PE_ABSTRACT_FROM).odb flow/abstract.tcl \
+$(call stamp,abstract-$(1)-$(PE),build/$(PE)/$(PE_ABSTRACT_FROM).odb flow/abstract.tcl $(PNR_OPTIONS) \
     flow/common.tcl flow/settings/$(PE).tcl constraints/$(PE).func.sdc $(TECH_DIR)/tech.tcl,\
     '$$(PNR_VERSION)' $(THREADS) $(PE_ABSTRACT_FROM))
 
@@ -207,7 +207,7 @@ top_view_files_ff = build/$(TOP)/abstract/$(TOP).ff.lib
 
 # $(call top_view,CORNER)
 define top_view
-$(call stamp,abstract-$(1)-$(TOP),build/$(TOP)/final.odb flow/abstract.tcl \
+$(call stamp,abstract-$(1)-$(TOP),build/$(TOP)/final.odb flow/abstract.tcl $(PNR_OPTIONS) \
     flow/common.tcl flow/settings/$(TOP).tcl constraints/$(TOP).func.sdc $(TECH_DIR)/tech.tcl \
     $(PE_VIEWS),'$$(PNR_VERSION)' $(THREADS) final)
 

@@ -18,6 +18,12 @@ source $tech_dir/tech.tcl
 
 source $flow_dir/settings/$design.tcl
 
+# Options of the layout tool beyond OpenROAD's commands, kept with the tool
+if {![info exists ::env(PNR_OPTIONS)] || ![file exists $::env(PNR_OPTIONS)]} {
+    error "no layout tool options: PNR_OPTIONS names no file"
+}
+source $::env(PNR_OPTIONS)
+
 if {[info exists ::env(SDC_FILE)]} {
     set sdc_file $::env(SDC_FILE)
 } else {

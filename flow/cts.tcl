@@ -74,13 +74,87 @@ puts "cts: [llength $memory_clocks] memory clock pins taken off the tree,\
 # Tree
 # ---------------------------------------------------------------------------
 
-clock_tree_synthesis \
-    -root_buf             $clock_root_buffer \
-    -buf_list             $clock_buffers \
-    -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter \
-    -max_skew             $clock_max_skew \
-    -apply_ndr            $clock_ndr
+# A clock gate of a few registers that lie close together drives them
+# itself, as a leaf of the tree. Left to the tree builder, each such gate
+# got one or two buffers of its own behind it, most of them of the root
+# buffer's size, to drive a handful of registers a few microns away.
+proc register_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+}
+
+set leaf_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads <= $clock_leaf_gate_fanout && [register_span $net] <= $clock_leaf_gate_span} {
+        lappend leaf_gates $inst
+    }
+}
+if {[llength $leaf_gates]} {
+    clock_tree_leaf_gates [lmap inst $leaf_gates {$inst getName}]
+}
+puts "cts: [llength $leaf_gates] clock gates drive their registers as leaves of the tree"
+
+proc build_clock_tree {} {
+    clock_tree_synthesis {*}[clock_tree_tool_options] \
+        -root_buf             $::clock_root_buffer \
+        -buf_list             $::clock_buffers \
+        -tree_buf             $::clock_tree_buffers \
+        -sink_clustering_buffer $::clock_leaf_buffers \
+        -sink_clustering_size $::clock_cluster_size \
+        -sink_clustering_max_diameter $::clock_cluster_diameter \
+        -apply_ndr            $::clock_ndr
+}
+build_clock_tree
+
+# Each leaf gate takes the smallest size whose edge at its registers is
+# within the aim at SS, and the tree is built again around the sized gates.
+proc gate_slew {inst} {
+    return [get_property [get_pins [get_full_name [get_cells [$inst getName]]]/GCLK] slew_max_rise]
+}
+if {[llength $leaf_gates]} {
+    estimate_parasitics -placement
+    # The sizes are kept from the general repairs, not from this one
+    unset_dont_use $clock_leaf_gate_sizes
+    set sized [dict create]
+    foreach inst $leaf_gates {
+        set size [lsearch -exact $clock_leaf_gate_sizes [[$inst getMaster] getName]]
+        if {$size < 0} {
+            error "clock gate [$inst getName] is a [[$inst getMaster] getName], not one of $clock_leaf_gate_sizes"
+        }
+        while {[gate_slew $inst] > $clock_leaf_gate_slew && $size < [llength $clock_leaf_gate_sizes] - 1} {
+            incr size
+            replace_cell [get_cells [$inst getName]] [lindex $clock_leaf_gate_sizes $size]
+            estimate_parasitics -placement
+        }
+        dict incr sized [[$inst getMaster] getName]
+    }
+    set_dont_use $dont_use_cells
+    puts "cts: leaf gates by size: $sized"
+    detailed_placement
+    build_clock_tree
+    estimate_parasitics -placement
+    set worst 0.0
+    foreach inst $leaf_gates {
+        set worst [expr {max($worst, [gate_slew $inst])}]
+    }
+    puts [format "cts: slowest edge of a leaf gate %.1f ps at SS, aim %.1f ps" $worst $clock_leaf_gate_slew]
+}
 
 # A clock of few registers may be left without a tree; every clock port
 # must reach its sinks through a buffer.

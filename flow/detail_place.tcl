@@ -17,7 +17,41 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # read again.
 estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Buffers that placement's repair put right at a port would stand in for
+# its port buffer, which buffer_ports then leaves out, and a later repair
+# may take them away and leave the port on logic: they go first.
+set block [ord::get_db_block]
+set placement_buffers [dict create]
+set handle [open $build_dir/cells/global_place.txt r]
+foreach line [split [read $handle] \n] {
+    if {[lindex $line 0] eq "setup"} {
+        dict set placement_buffers [lindex $line 1] 1
+    }
+}
+close $handle
+set at_ports {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $placement_buffers [$inst getName]]
+            && [regexp {^BUFx} [[$inst getMaster] getName]]} {
+            lappend at_ports [$inst getName]
+        }
+    }
+}
+set at_ports [lsort -unique $at_ports]
+if {[llength $at_ports]} {
+    remove_buffers {*}$at_ports
+}
+puts "port buffers: [llength $at_ports] buffers of placement's repair taken off the ports"
+
+buffer_ports -inputs -buffer_cell $port_buffer
+buffer_ports -outputs -buffer_cell $output_port_buffer
 mark_cells port
 
 # ---------------------------------------------------------------------------

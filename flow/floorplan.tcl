@@ -161,6 +161,82 @@ tapcell \
     -endcap_master  $tap_cell \
     -halo_width_x   $macro_halo \
     -halo_width_y   $macro_halo
+
+# A cell must lie within the kit's tap distance of a tap along both of its
+# wells, and each well is shared by the two rows that meet at it. The rows
+# get taps at a step of twice tap_distance, the rows above and below
+# offset by half a step, so that a well between two full rows has a tap
+# every tap_distance, a reach of half that. Where a row has no neighbour
+# across one of its wells (the core's edges, the rows along a macro), its
+# own taps are too far apart: taps are added in it until every point of
+# it lies within tap_reach of a tap along both wells.
+proc fill_tap_gaps {master reach} {
+    set block [ord::get_db_block]
+    set segments [dict create]
+    set height 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [$box yMin]
+        set height [expr {[$box yMax] - $y}]
+        dict lappend segments $y [list [$box xMin] [$box xMax] $row]
+    }
+    set tap_width [$master getWidth]
+    set taps [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] eq $master} {
+            set box [$inst getBBox]
+            dict lappend taps [$box yMin] [expr {[$box xMin] + $tap_width / 2}]
+        }
+    }
+    set reach_dbu [expr {round($reach * [dbu])}]
+    set added 0
+    foreach y [lsort -integer [dict keys $segments]] {
+        foreach neighbour [list [expr {$y - $height}] [expr {$y + $height}]] {
+            foreach segment [dict get $segments $y] {
+                lassign $segment low high row
+                set site [[$row getSite] getWidth]
+                set own [expr {[dict exists $taps $y] ? [dict get $taps $y] : {}}]
+                set other [expr {[dict exists $taps $neighbour] ? [dict get $taps $neighbour] : {}}]
+                # Only taps over this segment share its stretch of well
+                set points {}
+                foreach tap [concat $own $other] {
+                    if {$tap >= $low && $tap <= $high} {
+                        lappend points $tap
+                    }
+                }
+                set points [lsort -integer $points]
+                # Walk the segment; x is the first point not yet covered
+                set x $low
+                while {$x <= $high} {
+                    set covered_to ""
+                    foreach tap $points {
+                        if {abs($tap - $x) <= $reach_dbu} {
+                            set covered_to [expr {$tap + $reach_dbu}]
+                        }
+                    }
+                    if {$covered_to ne ""} {
+                        set x [expr {$covered_to + 1}]
+                        continue
+                    }
+                    # A new tap one reach on, kept inside the segment and on a site
+                    set centre [expr {min($x + $reach_dbu, $high - $tap_width / 2)}]
+                    set origin [expr {$low + (($centre - $tap_width / 2 - $low) / $site) * $site}]
+                    set inst [odb::dbInst_create $block $master TAP_FILL_$added]
+                    $inst setOrient [$row getOrient]
+                    $inst setLocation $origin $y
+                    $inst setPlacementStatus FIRM
+                    set tap [expr {$origin + $tap_width / 2}]
+                    dict lappend taps $y $tap
+                    lappend points $tap
+                    set points [lsort -integer $points]
+                    incr added
+                }
+            }
+        }
+    }
+    puts "taps: $added added where a row has no neighbour across a well"
+}
+fill_tap_gaps [[ord::get_db] findMaster $tap_cell] $tap_reach
 mark_cells tap
 
 # ---------------------------------------------------------------------------

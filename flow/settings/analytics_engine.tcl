@@ -46,7 +46,14 @@ set pin_channel_floor 8.0
 set macro_halo       2.16
 
 set tap_cell         TAPCELL_ASAP7_75t_R
-set tap_distance     25
+# The kit's rule as sign-off checks it: every cell within 30 um of a tap
+# along both of its wells. Rows get a tap every 100 um, rows above and
+# below offset by 50, so that a well between two rows has one every 50 um
+# and no point lies more than 25 um from one; rows without a neighbour get
+# more (floorplan.tcl). The 5 um left of the rule cover a cell's own half
+# width (1.5 um at most) and a tap's.
+set tap_distance     50
+set tap_reach        25
 
 # ---------------------------------------------------------------------------
 # Pins
@@ -145,8 +152,15 @@ set scan_chains {
 
 set signal_layers    M2-M7
 set clock_layers     M4-M7
+# Tie cells and their output pins; a tie serves up to 8 pins within a
+# half perimeter of 10 um
+set tie_cells        {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L}
+set tie_fanout       8
+set tie_span         10
 set place_density    0.60
 set port_buffer      BUFx2_ASAP7_75t_R
+# Output ports drive the specification's 4 fF load
+set output_port_buffer BUFx2_ASAP7_75t_R
 
 # Every net into the partitions' pins crosses the strip below them, which
 # routes only when placement weighs congestion
@@ -164,12 +178,25 @@ set timing_corners         {ss tt ff}
 set clock_wire_layer       M5
 set clock_root_buffer      BUFx12f_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Cells by level, so that each is sized to its load: the root buffer's size
+# had taken two thirds of the tree
+set clock_tree_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_leaf_buffers     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_cluster_size     20
 set clock_cluster_diameter 40
 set clock_ndr              root_only
 
 # Port registers must stand within 30 ps of the mean arrival
 set clock_max_skew         25
+
+# Clock gates of up to 12 registers within a span (half perimeter) of
+# 20 um drive them as leaves of the tree; each is sized up until the edge
+# at its registers is within 45 ps at SS. The old tree's slowest edge at a
+# register was 46 ps at SS; sign-off's limit is 60 ps at TT.
+set clock_leaf_gate_fanout 12
+set clock_leaf_gate_span   20
+set clock_leaf_gate_slew   45
+set clock_leaf_gate_sizes  {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 
 # Clocks delayed at their root to the mean arrival of a later one, as
 # follower and leader, and the buffers that delay them
@@ -213,10 +240,12 @@ set hold_margin            10
 # ---------------------------------------------------------------------------
 
 # The band under the partitions' pins is the tightest place. Above M2 the
-# global router keeps its full capacity, which detailed routing fills.
+# global router keeps its full capacity, which detailed routing fills. On
+# M2, where the cells' pins are, a cut of 20% left two overflowed edges at
+# a partition's corner once the band held fewer cells; 15% leaves none.
 #                          layers  capacity cut
 set route_layer_adjustments {
-                           M2      0.20
+                           M2      0.15
                            M3-M7   0.00
 }
 
@@ -230,12 +259,11 @@ set antenna_margin         10
 set route_setup_margin     0
 set route_hold_margin      0
 
-# Detailed routing starts from a global route with at most this many
-# overflowed edges. Those left are one track each, in the band under the
-# partitions where every net into their pins meets the strip's horizontal
-# traffic; with 56 of them the detailed router ended its first call with
-# no marker, in 54 s.
-set route_overflow_allowed 60
+# Detailed routing starts only from a global route without overflow.
+# Release 1.0 allowed 60 overflowed edges in the band under the
+# partitions; with the cells recovered and M2's cut at 15% none are left
+# (run recovery-3).
+set route_overflow_allowed 0
 
 # Detailed routing starts only from timing this close, in ps
 set route_setup_floor      -20

@@ -44,7 +44,14 @@ set pin_channel_floor 8.0
 set macro_halo       1.08
 
 set tap_cell         TAPCELL_ASAP7_75t_R
-set tap_distance     25
+# The kit's rule as sign-off checks it: every cell within 30 um of a tap
+# along both of its wells. Rows get a tap every 100 um, rows above and
+# below offset by 50, so that a well between two rows has one every 50 um
+# and no point lies more than 25 um from one; rows without a neighbour get
+# more (floorplan.tcl). The 5 um left of the rule cover a cell's own half
+# width (1.5 um at most) and a tap's.
+set tap_distance     50
+set tap_reach        25
 
 # ---------------------------------------------------------------------------
 # Pins
@@ -117,9 +124,25 @@ set scan_chains {
 
 set signal_layers    M2-M6
 set clock_layers     M4-M6
+# Tie cells and their output pins; a tie serves up to 8 pins within a
+# half perimeter of 10 um
+set tie_cells        {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L}
+set tie_fanout       8
+set tie_span         10
 set place_density    0.60
 set place_routability_driven 0
+# The placer's timing repair only in its pass at an overflow of 0.18, not
+# also in the one at 0.3, where cells still stand spread and their wires
+# long: 1,558 placement buffers for 1,940, no setup repair behind the tree
+# for 1,101 cells, and setup at the final stage +32.0 ps for +35.2 (run
+# recovery-2). The top kept both passes: there its global route read
+# -160 ps for -48 ps.
+set place_repair_overflow 0.18
 set port_buffer      BUFx2_ASAP7_75t_R
+# Output ports drive the top's wires across the strip, up to 350 um and
+# 60 fF; a BUFx2 there left every such net to the top's repair, which
+# gave them about three buffers each
+set output_port_buffer BUFx4_ASAP7_75t_R
 
 # Placed timing must lie within this of the period, in ps
 set placed_slack_floor -50
@@ -134,12 +157,31 @@ set timing_corners         {ss tt ff}
 set clock_wire_layer       M5
 set clock_root_buffer      BUFx12f_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Cells by level, so that each is sized to its load: the root buffer's size
+# had taken two thirds of the tree
+set clock_tree_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_leaf_buffers     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_cluster_size     20
 set clock_cluster_diameter 40
 set clock_ndr              root_only
 
 # Port registers must stand within 30 ps of the mean arrival
 set clock_max_skew         25
+
+# The tree's slew aim at the registers, 37.5 ps at SS unscaled, is scaled
+# by 0.8 / 0.6 to 50 ps. Sign-off's limit is 60 ps at TT, where edges are
+# about two thirds of SS's: an aim of 62.5 ps and leaf gates at 55 ps gave
+# 36 ps at TT (sign-off's clock_slew_ps) and 1.215 mW of clock power, an
+# aim of 50 ps and leaf gates at 45 ps 1.262 mW, the stock aim 1.359 mW.
+set clock_load_ratio       0.8
+
+# Clock gates of up to 12 registers within a span (half perimeter) of
+# 20 um drive them as leaves of the tree; each is sized up until the edge
+# at its registers is within 55 ps at SS.
+set clock_leaf_gate_fanout 12
+set clock_leaf_gate_span   20
+set clock_leaf_gate_slew   55
+set clock_leaf_gate_sizes  {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 
 # Clocks delayed at their root to the mean arrival of a later one, as
 # follower and leader, and the buffers that delay them
