@@ -365,3 +365,89 @@ listed below.
      - note
      - The first corrected. The second holds: both levels' RTL ties
        ``scan_out`` low, the partitions' bits included.
+
+5. Review of release 1.0's inserted cells
+=========================================
+
+Release 1.0 was read after its hand-off as a physical design lead reads a
+released block. Much of the standard-cell area and most of the partition's
+clock power sat in cells that the flow inserts, several of them from stock
+settings where a plan was needed. Each finding below has a short name,
+the case that shows it, its severity, the fix and the run that covers it
+(``runs/``). Release 1.1 carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 40 17
+
+   * - Id
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Run
+   * - R1
+     - *Buffers behind the gates.* The partition's tree held 1,706
+       buffers for 1,232 clock gates, 1,669 of them behind gates, most of
+       the root buffer's size driving six registers; sign-off's
+       ``clock_power_mw`` read 1.635 mW against the new goal of 1.30.
+     - major
+     - Clock gates of up to 12 registers within 20 um drive them as
+       leaves of the tree, sized to their load; the tree's cells are sized
+       by level, with a slew aim of 50 ps at SS.
+     - recovery-1, release-2
+   * - R2
+     - *The top's tree.* 1,818 tree buffers (814 ``BUFx8``, 663
+       ``BUFx12f``) for 16,078 registers behind 354 gates; 3.657 mW
+       against the new goal of 3.20.
+     - major
+     - See the run: the same leaf gates and cell lists at the top.
+     - recovery-1, release-2
+   * - R3
+     - *Placement's buffers.* 9,349 buffers of the top's global
+       placement, 850 um2, the largest class of inserted cells.
+     - major
+     - Traced net by net; four attempts at a repeater plan were built and
+       rejected on routing or timing. The partition's placement repair
+       now runs in its late pass only; the partition's outputs got
+       ``BUFx4`` port buffers. Open at the top.
+     - recovery-2
+   * - R4
+     - *Limit repair never examined.* 3,353 cells from the top's general
+       limit repair at detailed placement.
+     - major
+     - Classed by the repair's causes and by net; the 374 ties that it
+       re-made are gone; the rest serve the kit's slew limit, the
+       partitions' pin limits and a routing reserve of the repair's own
+       that no option removes.
+     - recovery-2
+   * - R5
+     - *Taps at a stock pitch.* 25 um in both levels, where the rule as
+       sign-off checks it is 30 um from any cell to a tap along both of
+       its wells.
+     - minor
+     - Taps every 100 um in a row, the next row offset by 50 um: each
+       well has a tap every 50 um, 25 um from any point, 5 um inside the
+       rule for a cell's half width; rows without a neighbour get more.
+     - recovery-3
+   * - R6
+     - *A tie per pin.* 586 tie cells at the top.
+     - minor
+     - Constant pins of cells within 10 um share a tie, up to 8 pins; the
+       register files' pins keep one each.
+     - recovery-2
+   * - R7
+     - *Detailed routing from overflow.* The top's global route ended with
+       56 overflowed edges under the partitions, with an allowance raised
+       from 12 to 60.
+     - major
+     - See the run.
+     - recovery-3
+   * - R8
+     - *DRC and LVS rows said more than was checked.* Sign-off's DRC ran
+       on 37 of the partition's 182 windows and 325 of the top's 1,624;
+       antenna is not applicable; LVS traces metal and vias and extracts
+       no device.
+     - minor
+     - The README and the integration notes say so; the release build's
+       DRC ran with four more seeds at each level.
+     - release-2

@@ -166,7 +166,17 @@ The memories (``fakeram_256x64``, ``fakeram7_64x256`` in the partitions and
 ``fakeregfile_128x64`` at the top) have a typical timing view only, which
 serves every corner, so paths into and out of them are estimates. Their
 power is the 3 mW a macro that the specification assumes. They have no
-layout, so DRC and LVS stop at their pins. At the top each partition is
+layout, so DRC and LVS stop at their pins.
+
+Sign-off's DRC runs the flow's KLayout deck for ASAP7 (the kit has no
+sign-off deck) on a sample of the die: 37 of the partition's 182 windows
+of 10 um and 325 of the top's 1,624 in one run, drawn by a seed. The
+release build's DRC ran with four more seeds at each level, and the
+windows that the five runs covered together are given in the README. The
+kit has no antenna rules, so sign-off's antenna check does not apply.
+Sign-off's LVS traces the GDS's metal and vias to every pin, supplies
+included, and holds each cell's layout to its library's; it extracts no
+device. At the top each partition is
 timed by its Liberty views; a flat timing run of both levels' netlists and
 parasitics at SS and FF in both modes confirms it (run rebuild-1: setup
 +10.2 ps at SS, hold +7.8 ps at FF).

@@ -770,10 +770,10 @@ Every net into the partitions' pins crosses the band of the strip just
 below them, so the top's global placement weighs congestion. Without that,
 11% of the top's area asked for more tracks than detailed routing can
 fill, up to 156% at the partitions' pin edges. With it the share is 7%, up
-to 120%. Global routing ends with at most a few overflowed edges (2 in the
-build of commit 78ad1c6), each one track at a column where the rails' via
-stacks meet the M5 straps; the layout stage allows 12, and detailed
-routing closes them.
+to 120%. Release 1.0 allowed global routing to end with up to 60
+overflowed edges in that band. With the cells that release 1.1 recovers
+and M2's capacity cut at 15% for the router (20% before), global routing
+ends with none, and the layout stage allows none (run recovery-3).
 
 8.5 Layers and scan order
 -------------------------
@@ -992,6 +992,22 @@ repair on routed wires then runs only on nets that break a limit: it sizes
 up their drivers and splits the loads of a net that still breaks behind
 two buffers. The general repair, which buffers nets that break nothing,
 runs only at detailed placement and after the clock tree.
+
+Release 1.1 changed the inserted cells at their causes (runs recovery-1
+to recovery-3). A clock gate of at most 12 registers within a half
+perimeter of 20 um drives them itself, as a leaf of the tree, sized up to
+``ICGx5`` until its edge is within the aim at SS; the tree is built with
+``BUFx4`` to ``BUFx8`` at its inner levels and small buffers at its leaves,
+then again around the sized gates. The partition's tree aims at 50 ps at
+the registers at SS and its leaf gates at 55 ps, against sign-off's 60 ps
+at TT. Taps stand every 100 um in a row, the rows above and below offset
+by 50 um, so that each well has a tap every 50 um and no point lies more
+than 25 um from one (the rule is 30 um). After global placement, constant
+pins of cells within 10 um share a tie, up to 8 pins. In the partition the
+placer's timing repair runs only in its pass at an overflow of 0.18, and
+its outputs have ``BUFx4`` port buffers, since each drives up to 350 um of
+the top's wire. Placement's buffers right at a port are taken out before
+the port buffers go in.
 
 Every stage writes the cells that it inserts, each with its cause (tap,
 tie, port, scan, scan enable, tree, limit, setup, hold, fill), and the
