@@ -142,4 +142,65 @@ stays at 99.8% (``make gated-share``). The granularity was kept.
 4. The top
 ==========
 
-See Section 2 of ``runs/recovery-2.rst`` (written with the top's figures).
+The release 1.0 flow, run on the release 1.0 top's placement (the
+``clk`` tree; ``ctrl_clk`` had 303 more):
+
+.. code-block:: text
+
+   [INFO CTS-0010]  Clock net "clk" has 13811 sinks.
+   [INFO CTS-0018]     Created 1498 clock buffers.
+   [INFO CTS-0100]  Leaf buffers 1239
+   [INFO CTS-0102]  Path depth 4 - 15
+   [INFO CTS-0901]  Latency 187.0 - 560.2 ps, skew 373.2 ps, largest slew at a register 45.8 ps, wire 68582 um
+
+The 373 ps of "skew" are the partitions' clock pins, which the tree feeds
+early because each partition's own tree (about 320 ps at SS) follows
+them. The top's 354 gates hold 45 registers each on average. 232 of them are
+leaves in this flow, but they hold few of the 16,078 registers: most lie
+behind large gates, whose trees keep leaf buffers.
+Whole builds of the top, each through the final stage and sign-off's
+power check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 14 26
+
+   * - Variant
+     - Tree cells
+     - Clock power (mW)
+     - Cell area (um2)
+     - Remark
+   * - Release 1.0
+     - 1,818
+     - 3.657
+     - 9,908
+     - the issue's build of 16a6055
+   * - Leaf gates; inner cells ``BUFx4`` to ``BUFx8``, leaves ``BUFx2`` to
+       ``BUFx4``
+     - 2,632
+     - 3.391
+     - 9,580
+     - kept
+   * - As above, slew aim 50 ps at SS
+     - 2,798
+     - not measured
+     - 9,674
+     - rejected on area; its power run was stopped to free the machine
+   * - Leaves ``BUFx4`` to ``BUFx8``
+     - 2,189
+     - 3.663
+     - 9,674
+     - rejected; its route stage added 2,724 setup cells
+
+Sign-off's per-instance power of the kept variant: ``BUFx6f`` (280, the
+inner levels) 0.866 mW, ``BUFx3`` (1,206 leaves) 0.766 mW, ``BUFx2`` (760
+leaves) 0.665 mW, ``BUFx4`` (201) 0.436 mW, ``BUFx8`` (65) 0.299 mW,
+``BUFx12f`` (120: the root, the register files' clock buffers and the
+partitions' delay buffers) 0.235 mW, the 354 clock gates 0.123 mW; 3.391
+mW in all. The inner levels draw 1.84 mW: the top's registers are clocked
+about 320 ps after the partitions' clock pins, to meet the registers
+behind the partitions' own trees, so the top's tree is deep. The goal of
+3.20 mW was not reached; it is listed as open. A shallower top tree needs
+either a shorter tree inside the partition or the top's registers clocked
+ahead of the partitions' with hold paid on the paths into them, neither
+tried in this release.

@@ -21,15 +21,15 @@ analytics_pe,bench_idle_start_ns,6686.5
 analytics_pe,bench_load_end_ns,4180.5
 analytics_pe,bench_load_start_ns,315.5
 analytics_pe,bench_read_bytes_per_cycle,64
-analytics_pe,cell_area_um2,5300.11
+analytics_pe,cell_area_um2,4992.57
 analytics_pe,core_area_um2,15904.8
 analytics_pe,die_area_um2,17013.1
 analytics_pe,excepted_endpoints,0
 analytics_pe,exceptions,2
-analytics_pe,hold_slack_ns,0.007209
+analytics_pe,hold_slack_ns,0.005958
 analytics_pe,period_ns,1
-analytics_pe,power_mw,25.9398
-analytics_pe,setup_slack_ns,0.034274
+analytics_pe,power_mw,25.4851
+analytics_pe,setup_slack_ns,0.037604
 analytics_pe,synth_cells,24583
 analytics_pe,timed_endpoints,33268
-analytics_pe,wire_length_um,252654
+analytics_pe,wire_length_um,243703
