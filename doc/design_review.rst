@@ -400,7 +400,10 @@ the case that shows it, its severity, the fix and the run that covers it
        ``BUFx12f``) for 16,078 registers behind 354 gates; 3.657 mW
        against the new goal of 3.20.
      - major
-     - See the run: the same leaf gates and cell lists at the top.
+     - The same leaf gates and cells sized by level: 3.657 to 3.39 mW.
+       Open: the top's registers are clocked about 320 ps behind the
+       partitions' clock pins, and its inner levels draw 1.84 mW; two more
+       variants (a 50 ps slew aim, larger leaf buffers) did no better.
      - recovery-1, release-2
    * - R3
      - *Placement's buffers.* 9,349 buffers of the top's global
@@ -440,14 +443,18 @@ the case that shows it, its severity, the fix and the run that covers it
        56 overflowed edges under the partitions, with an allowance raised
        from 12 to 60.
      - major
-     - See the run.
-     - recovery-3
+     - With the cells recovered, 2 overflowed edges were left on M2 at a
+       partition's corner; M2's cut for the router went from 20% to 15%,
+       global route ends with none, and none is allowed. The partitions'
+       pin order was not changed.
+     - recovery-3, release-2
    * - R8
      - *DRC and LVS rows said more than was checked.* Sign-off's DRC ran
        on 37 of the partition's 182 windows and 325 of the top's 1,624;
        antenna is not applicable; LVS traces metal and vias and extracts
        no device.
      - minor
-     - The README and the integration notes say so; the release build's
-       DRC ran with four more seeds at each level.
+     - The README and the integration notes say so. The partition's DRC
+       ran with four more seeds on the release build; the top's did not
+       (about six hours of the machine), which stays open.
      - release-2

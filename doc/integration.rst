@@ -68,9 +68,9 @@ The hand-off views are listed below. ``<level>`` is ``analytics_engine`` or
 
 The timing reports come from the flow's own timer and read slightly
 differently from sign-off, whose figures are in the README. The engine's
-Liberty views give the clock tree path from ``clk`` at each corner; at SS
-the mean arrival at the registers near the ports is 569 ps for ``clk`` and
-522 ps for ``ctrl_clk`` (run rebuild-1).
+Liberty views give the clock tree path from ``clk`` at each corner; at SS,
+at the smallest input slew, it runs from 527 to 653 ps for ``clk`` and
+from 504 to 557 ps for ``ctrl_clk`` (run release-2).
 
 2. Outline and pins
 ===================
@@ -132,13 +132,13 @@ no clock control of its own for the idle state.
 The block's supply pins are its M9 straps, 1.6 um wide, a VDD and a VSS
 strap in every 10.8 um across the whole die. The chip's grid must join
 them from above. The specification allows 3% of static drop on each
-supply, with 3 mW for every active memory. Sign-off measured 1.35% on VDD
+supply, with 3 mW for every active memory. Sign-off measured 1.32% on VDD
 and 1.26% on VSS inside the top, fed over its M9 pins with each partition
-at its own 25.94 mW, and 0.78% inside a partition from its own pins (run
-rebuild-1). The chip's grid must therefore keep its own drop to the M9
-straps within 0.87% on VDD, so that the sum stays within 3%. The block
-draws 168.4 mW in the bench's workload at TT; with the clock running and
-no task queued its standard cells draw 5.7% of their full-load power.
+at its own 25.49 mW, and 0.77% inside a partition from its own pins (run
+release-2). The chip's grid must therefore keep its own drop to the M9
+straps within 0.91% on VDD, so that the sum stays within 3%. The block
+draws 166.1 mW in the bench's workload at TT; with the clock running and
+no task queued its standard cells draw 5.5% of their full-load power.
 
 6. Test
 =======
@@ -170,23 +170,25 @@ layout, so DRC and LVS stop at their pins.
 
 Sign-off's DRC runs the flow's KLayout deck for ASAP7 (the kit has no
 sign-off deck) on a sample of the die: 37 of the partition's 182 windows
-of 10 um and 325 of the top's 1,624 in one run, drawn by a seed. The
-release build's DRC ran with four more seeds at each level, and the
-windows that the five runs covered together are given in the README. The
+of 10 um and 325 of the top's 1,624 in one run, drawn by a seed. On the
+release build the partition's DRC ran with four more seeds, and the
+windows that the five runs covered together are given in the README; the
+top's ran with its default seed only. The
 kit has no antenna rules, so sign-off's antenna check does not apply.
 Sign-off's LVS traces the GDS's metal and vias to every pin, supplies
 included, and holds each cell's layout to its library's; it extracts no
 device. At the top each partition is
 timed by its Liberty views; a flat timing run of both levels' netlists and
-parasitics at SS and FF in both modes confirms it (run rebuild-1: setup
-+10.2 ps at SS, hold +7.8 ps at FF).
+parasitics at SS and FF in both modes confirms it (run release-2: setup
++17.6 ps at SS, hold +6.0 ps at FF).
 
 8. Limitations and open items
 =============================
 
-The engine holds 193,085 placed instances without fill, against the
-requirements' figure of about 115,000. The top's hold slack at FF is
-+3.8 ps at sign-off, on a scan shift path. Completions of two PEs that
+The engine holds 183,481 placed instances without fill, against the
+requirements' figure of about 115,000 and the goal of 180,000 of release
+1.1. The top's clock power and cell area are above their release 1.1
+goals (README, Section 1). The partition's hold slack is +6.0 ps at FF. Completions of two PEs that
 finish in the same ``ctrl_clk`` cycle enter the completion queue in an order
 that the interface leaves free. Two mutants of the top survive the bench,
 for the reasons in the test plan, Section 5. The open items of the release

@@ -451,15 +451,73 @@ the stage does not give.
      - \-
      - 0
      - \-
+   * - recovery-1
+     - 05cb764
+     - PE, top
+     - clock tree variants, each level built through final
+     - +37.6
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - \-
+   * - recovery-2
+     - 05cb764
+     - top
+     - placement and limit repair variants, to global route
+     - -277.9
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+   * - recovery-3
+     - 05cb764
+     - PE, top
+     - taps, ties, global route of the band
+     - +13.2
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - \-
+   * - release-2
+     - aab543c
+     - PE, top
+     - clean checkout: both levels, sign-off, checks, hand-off
+     - +41.8
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - \-
 
 The records of these runs follow in this folder, one file a run;
 top-signoff-2 is recorded with top-signoff-1, pe-signoff-3 and pe-signoff-4
 with pe-signoff-2, top-route-3 with top-signoff-3, pe-signoff-6 and checks-1 with
 top-signoff-4, every run from pe-signoff-7 to top-signoff-5 with
 top-signoff-6, and every run from top-route-9 to bench-5 with
-top-route-10. Runs rebuild-1 and release-1 have records of their own.
+top-route-10. Runs rebuild-1, release-1, recovery-1 to -3 and release-2
+have records of their own. The recovery runs are families of variants,
+each built in a folder of its own from the working trees that led to the
+commit named. Their rows give the kept variant's figures at its last
+stage, but for recovery-2, whose row gives the global route of its
+rejected variant without the placer's repair.
 
 .. [1] Both ran from the working tree before its commit, with the flow
    of f9eeab3 and the memory-gate search of 85e39c0: top-route-4 on the
    root gate's first RTL, which left the dispatcher, the crossing and the
    timestamp on ``clk``, and top-route-5 on the RTL of cc7fd4d.
+
+2. Releases
+===========
+
+=========  ===========  ==================  ==========================================
+Release    Commit       Built from          Runs
+=========  ===========  ==================  ==========================================
+1.0        16a6055      63bd93f             rebuild-1, release-1 (tag ``v1.0``)
+1.1        see README   aab543c             release-2 (tag ``v1.1``)
+=========  ===========  ==================  ==========================================
+
+A tag made in an earlier session was not seen on the landed branch, so
+each release is named here by its commit.
