@@ -131,9 +131,9 @@ BLOCK_VIEWS_$(PE)  :=
 BLOCK_VIEWS_$(TOP) := $(PE_VIEWS)
 
 # Scripts that a stage sources beside its own
-STAGE_FILES_cts   := flow/corners.tcl
+STAGE_FILES_cts   := flow/corners.tcl flow/clock_nets.tcl
 STAGE_FILES_route := flow/corners.tcl
-STAGE_FILES_eco   := flow/corners.tcl
+STAGE_FILES_eco   := flow/corners.tcl flow/clock_nets.tcl
 STAGE_FILES_final := flow/corners.tcl flow/stream_gds.py
 
 # $(call layout_stage,DESIGN,STAGE)

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
+source $flow_dir/clock_nets.tcl
 
 read_corner_libraries
 read_db $build_dir/detail_place.odb
@@ -178,42 +179,6 @@ foreach clock_port [dict keys $scan_chains] {
 
 estimate_parasitics -placement
 
-# ---------------------------------------------------------------------------
-# Memory clocks on the register tree
-# ---------------------------------------------------------------------------
-
-# Mean late arrival at the register clock pins of a clock, at SS; pins
-# that no clock edge reaches (a gate held by case analysis) are left out.
-proc mean_register_arrival {clock} {
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
-        if {[get_property [$pin instance] is_macro]} {
-            continue
-        }
-        set arrival [get_property $pin arrival_max_rise]
-        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-            continue
-        }
-        set total [expr {$total + $arrival}]
-        incr count
-    }
-    return [expr {$total / $count}]
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-proc pin_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
 # A buffer of the given cell in front of one load pin, placed at it
 proc buffer_in_front {iterm cell name} {
     lassign [$iterm getAvgXY] found x y
@@ -288,55 +253,6 @@ if {[info exists block_clock_lag] && $block_clock_lag > 0} {
 # Memory clocks on the register tree
 # ---------------------------------------------------------------------------
 
-# A gate's output and the nets of tree buffers below it, through buffers
-# only, so that a memory keeps exactly its own gate's enable
-proc tree_nets_below {net_name} {
-    set first [$::block findNet $net_name]
-    set found {}
-    if {[driver_of $first] ne ""} {
-        lappend found [list $first [driver_of $first]]
-    }
-    set queue [list $first]
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {![string match BUF* [[$inst getMaster] getName]]} {
-                continue
-            }
-            set output [[$inst findITerm Y] getNet]
-            if {$output ne "NULL"} {
-                lappend found [list $output [$inst findITerm Y]]
-                lappend queue $output
-            }
-        }
-    }
-    return $found
-}
-
-# Tree net whose driver switches nearest the given time; nearer nets are
-# preferred, at macro_distance_weight ps per um
-proc nearest_tree_net {candidates time x y} {
-    set best ""
-    set best_cost ""
-    foreach candidate $candidates {
-        lassign $candidate net driver
-        set arrival [get_property [get_pins [pin_name $driver]] arrival_max_rise]
-        lassign [$driver getAvgXY] found driver_x driver_y
-        set distance [microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
-        set cost [expr {abs($arrival - $time) + $::macro_distance_weight * $distance}]
-        if {$best_cost eq "" || $cost < $best_cost} {
-            set best [list $net $arrival]
-            set best_cost $cost
-        }
-    }
-    return $best
-}
-
 # Each memory clock pin gets a buffer of its own, fed from the tree net
 # that brings it about macro_clock_lead ahead of the registers' mean. The
 # buffers load their feeds, so every feed is measured again once all
@@ -401,25 +317,6 @@ foreach feed $feeds {
     }
 }
 
-# A gate of memories alone takes the register tree's net that brings its
-# memories, on average, about macro_clock_lead ahead of the registers. It
-# stays below the gate that clocks it now: the tree is searched from the
-# first net above the gate that no buffer drives, the clock port's net or
-# the output of a root gate.
-proc tree_root_net {net} {
-    while {1} {
-        set driver [driver_of $net]
-        if {$driver eq ""} {
-            return $net
-        }
-        set inst [$driver getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} {
-            return $net
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-}
-
 proc mean_pin_arrival {pin_names} {
     set total 0.0
     foreach name $pin_names {
@@ -428,6 +325,11 @@ proc mean_pin_arrival {pin_names} {
     return [expr {$total / [llength $pin_names]}]
 }
 
+# A gate of memories alone takes the register tree's net that brings its
+# memories, on average, about macro_clock_lead ahead of the registers. It
+# stays below the gate that clocks it now: the tree is searched from the
+# first net above the gate that no buffer drives, the clock port's net or
+# the output of a root gate.
 dict for {gate_name pin_names} $memory_gates {
     set gate_clock [[$block findInst $gate_name] findITerm CLK]
     set candidates [tree_nets_below [[tree_root_net [$gate_clock getNet]] getName]]

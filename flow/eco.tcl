@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
+source $flow_dir/clock_nets.tcl
 
 read_clocked_stage route
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -14,6 +15,138 @@ file mkdir $build_dir/parasitics
 
 extract_corners $build_dir/parasitics/route
 report_stage eco_before
+
+# Wires of the given nets are taken up and routed again; a stage that
+# changed nets is saved and extracted afresh
+proc route_again {nets label} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -congestion_report_file $::reports/eco.congestion.rpt
+    puts "$label: [llength $nets] nets routed again"
+
+    set drc_markers [route_details $::reports/eco.drc.rpt]
+    if {$drc_markers > 0} {
+        write_db $::build_dir/eco.failed.odb
+        error "$label: $drc_markers router markers left, see $::reports/eco.drc.rpt"
+    }
+
+    # Saved ahead of extraction, which drops the router's patches
+    connect_supplies
+    check_supplies
+    save_stage eco
+    extract_corners $::build_dir/parasitics/eco
+}
+set changed 0
+
+# ---------------------------------------------------------------------------
+# Port registers near the registers' mean
+# ---------------------------------------------------------------------------
+
+# Port budgets count from the registers' mean clock arrival, and sign-off
+# holds each register on a port path within 5% of the period of it. The
+# tree balances on estimated wires: at the top, the branch of the few free
+# registers, a chain of single buffers over long wires, came out 23 and
+# 41 ps late once routed (run recovery-4). Where the settings give
+# port_skew_aim (ps), a port register further than that from the mean at
+# SS moves to the net of the tree builder's buffers (clkbuf_*) in its own
+# branch, below the same gate, whose arrival is nearest the mean. The
+# delay and feed buffers before the partitions and memories are left out.
+# A leaf buffer left without loads is taken out.
+proc port_registers {} {
+    set registers [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {![get_property [$pin instance] is_macro]} {
+            dict set registers [get_full_name [$pin instance]] $pin
+        }
+    }
+    set found [dict create]
+    foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only] \
+                        [get_fanin -to [all_outputs] -startpoints_only]] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set name [get_full_name [$pin instance]]
+        if {[dict exists $registers $name]} {
+            dict set found $name [dict get $registers $name]
+        }
+    }
+    return [dict values $found]
+}
+
+proc port_register_moves {} {
+    set means [dict create]
+    foreach clock [all_clocks] {
+        dict set means [get_full_name $clock] [mean_register_arrival [get_full_name $clock]]
+    }
+    set moves {}
+    set registers [port_registers]
+    set worst 0.0
+    foreach pin $registers {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1} {
+            error "port register [get_full_name $pin] has [llength $clocks] clocks"
+        }
+        set mean [dict get $means [get_full_name $clocks]]
+        set error [expr {[get_property $pin arrival_max_rise] - $mean}]
+        set worst [expr {max($worst, abs($error))}]
+        if {abs($error) <= $::port_skew_aim} {
+            continue
+        }
+        set iterm [$::block findITerm [get_full_name $pin]]
+        set candidates {}
+        foreach candidate [tree_nets_below [[tree_root_net [$iterm getNet]] getName]] {
+            if {[string match clkbuf_* [[[lindex $candidate 1] getInst] getName]]} {
+                lappend candidates $candidate
+            }
+        }
+        lassign [$iterm getAvgXY] found x y
+        lassign [nearest_tree_net $candidates $mean $x $y $::port_skew_distance_weight] net arrival
+        puts [format "port registers: %s %+.1f ps from the mean, %s at %+.1f ps" \
+                  [get_full_name $pin] $error [$net getName] [expr {$arrival - $mean}]]
+        if {$net ne [$iterm getNet]} {
+            lappend moves [list $iterm $net]
+        }
+    }
+    puts [format "port registers: %d, furthest %.1f ps from the mean, %d to move" \
+              [llength $registers] $worst [llength $moves]]
+    return $moves
+}
+
+if {[info exists port_skew_aim]} {
+    for {set pass 1} {$pass <= $port_skew_passes} {incr pass} {
+        set moves [port_register_moves]
+        if {![llength $moves]} {
+            break
+        }
+        global_route -start_incremental
+        set touched [dict create]
+        foreach move $moves {
+            lassign $move iterm net
+            set old_net [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $net
+            dict set touched [$net getName] $net
+            if {[llength [$old_net getITerms]] > 1} {
+                dict set touched [$old_net getName] $old_net
+                continue
+            }
+            set buffer [[driver_of $old_net] getInst]
+            set input [[$buffer findITerm A] getNet]
+            dict set touched [$input getName] $input
+            puts "port registers: [$buffer getName] left without loads, taken out"
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $old_net
+        }
+        route_again [dict values $touched] "port registers, pass $pass"
+        set changed 1
+        report_stage eco_port_$pass
+    }
+    port_register_moves
+}
 
 # Hold keeps a margin, since flat timing of the engine reads a block's
 # hold a few ps worse than the block alone
@@ -80,26 +213,8 @@ for {set round 1} {$round <= $eco_rounds && [misses]} {incr round} {
             }
         }
     }
-    foreach net [dict values $touched] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
-    puts "eco round $round: [dict size $touched] nets routed again"
-
-    set drc_markers [route_details $reports/eco.drc.rpt]
-    if {$drc_markers > 0} {
-        write_db $build_dir/eco.failed.odb
-        error "eco round $round: $drc_markers router markers left, see $reports/eco.drc.rpt"
-    }
-
-    # Saved ahead of extraction, which drops the router's patches
-    connect_supplies
-    check_supplies
-    save_stage eco
-    extract_corners $build_dir/parasitics/eco
+    route_again [dict values $touched] "eco round $round"
+    set changed 1
     report_stage eco_round_$round
 }
 set rounds [expr {$round - 1}]
@@ -118,7 +233,7 @@ if {[misses]} {
 }
 
 # A routed database that needs nothing is passed on as it stands
-if {$rounds == 0} {
+if {!$changed} {
     file copy -force $build_dir/route.odb $build_dir/eco.odb
     file copy -force $build_dir/route.def $build_dir/eco.def
     write_cell_record eco

@@ -310,6 +310,14 @@ set port_hold_inputs       {clk m_axi_* clk rst_n}
 set port_setup_margin      40
 set port_setup_inputs      {clk m_axi_* 400 clk rst_n 400}
 
+# Port registers off the mean by more than this at SS, in ps, on the
+# route's extraction move to a nearer tree net. Sign-off read the two
+# reset registers 15 to 18 ps further from the mean than the flow's
+# extraction did (run recovery-4), against its 50 ps limit.
+set port_skew_aim             20
+set port_skew_passes          2
+set port_skew_distance_weight 0.5
+
 # ---------------------------------------------------------------------------
 # Final
 # ---------------------------------------------------------------------------
