@@ -374,7 +374,8 @@ released block. Much of the standard-cell area and most of the partition's
 clock power sat in cells that the flow inserts, several of them from stock
 settings where a plan was needed. Each finding below has a short name,
 the case that shows it, its severity, the fix and the run that covers it
-(``runs/``). Release 1.1 carries the fixes.
+(``runs/``). Release 1.1 carries the fixes. Finding R9 came from the top's
+sign-off of the first release build of 1.1 (run release-2).
 
 .. list-table::
    :header-rows: 1
@@ -458,3 +459,15 @@ the case that shows it, its severity, the fix and the run that covers it
        ran with four more seeds on the release build; the top's did not
        (about six hours of the machine), which stays open.
      - release-2
+   * - R9
+     - *A port register late once routed.* On the release-2 build the
+       top's core reset register, which drives ``m_axi_rready`` and
+       ``m_axi_bready``, was clocked 56.2 ps after the registers' mean at
+       SS against sign-off's 50 ps; the tree had put it 2.4 ps early on
+       estimated wires, at the end of a chain of single buffers whose
+       routed wires came out heavier than the estimate.
+     - major
+     - The ECO stage moves each port register further than 20 ps from
+       its clock's mean on the route's extraction to the tree net of its
+       own branch nearest the mean, and routes the nets again.
+     - recovery-4, release-3

@@ -952,7 +952,9 @@ detail_place      port buffers, scan enable tree, limit repair,        ``flow/de
                   legalization, placed timing report
 cts               clock trees, macro clocks taken early, repair        ``flow/cts.tcl``
 route             global route, antenna repair, detailed route         ``flow/route.tcl``
-eco               repair of the last violations on the routed design   ``flow/eco.tcl``
+eco               port registers moved nearer the registers' mean      ``flow/eco.tcl``
+                  clock, repair of the last violations on the routed
+                  design
 final             fill, checks, DEF, netlist, parasitics, GDS          ``flow/final.tcl``
 ================  ===================================================  ====================
 
@@ -970,7 +972,10 @@ than the top's own timing did. Each hold repair of the top holds the
 buffer port's inputs and ``rst_n`` 25 ps earlier than their constraints, so
 that both views meet hold. The top's ECO keeps 12 ps of hold and 8 ps of
 setup in hand, for the difference between the flow's extraction and
-sign-off's.
+sign-off's. Before its repair, the ECO moves each of the top's port
+registers that lies more than 20 ps from its clock's mean arrival at SS to
+the net of its own tree branch nearest the mean, since the tree balances
+them on estimated wires only (design review, finding R9).
 
 Behind the top's root clock gate (Section 6.4) a delay buffer stands in
 front of each partition's clock pin (55 ps), so the partitions' registers
