@@ -231,8 +231,14 @@ proc repair_limits {} {
             continue
         }
         set index 0
+        # A net split in an earlier round already has buffers of its name
+        set stem limit_[$net getId]
+        set round 0
+        while {[$block findInst ${stem}_0] ne "NULL"} {
+            set stem limit_[$net getId]_[incr round]
+        }
         foreach group [split_by_location $entries [expr {([llength $entries] + 1) / 2}]] {
-            buffer_group $net $group $master limit_[$net getId]_$index
+            buffer_group $net $group $master ${stem}_$index
             incr index
         }
         puts "limits: loads of $net_name split behind $index buffers"
