@@ -71,6 +71,28 @@ foreach entry $memory_clocks {
 puts "cts: [llength $memory_clocks] memory clock pins taken off the tree,\
       [dict size $memory_gates] gates of memories alone kept"
 
+# Where the settings give block_clock_lead, the partitions' clock pins are
+# taken off the tree too. Balanced against them, the tree would clock the
+# top's registers as late as the partitions' own trees clock theirs, and
+# spend that time in levels of buffers above every register; the pins are
+# fed by a short tree of their own once the registers' tree stands.
+set block_clocks {}
+if {[info exists block_clock_lead]} {
+    foreach inst [all_macros] {
+        if {[[$inst getMaster] getName] ni $block_masters} {
+            continue
+        }
+        set pin [$inst findITerm $block_clock_pin]
+        set net [$pin getNet]
+        if {$net eq "NULL"} {
+            error "[$inst getName]/$block_clock_pin has no clock"
+        }
+        lappend block_clocks [list $inst [$net getName]]
+        $pin disconnect
+    }
+    puts "cts: [llength $block_clocks] partition clock pins taken off the tree"
+}
+
 # ---------------------------------------------------------------------------
 # Tree
 # ---------------------------------------------------------------------------
@@ -113,7 +135,7 @@ puts "cts: [llength $leaf_gates] clock gates drive their registers as leaves of 
 
 proc build_clock_tree {} {
     clock_tree_synthesis {*}[clock_tree_tool_options] \
-        -root_buf             $::clock_root_buffer \
+        -root_buf             [expr {[info exists ::clock_root_buffers] ? $::clock_root_buffers : $::clock_root_buffer}] \
         -buf_list             $::clock_buffers \
         -tree_buf             $::clock_tree_buffers \
         -sink_clustering_buffer $::clock_leaf_buffers \
@@ -186,6 +208,122 @@ proc buffer_in_front {iterm cell name} {
                     -location [list [microns $x] [microns $y]] \
                     -buffer_name $name -net_name ${name}_net]
     return [[$::block findInst [get_full_name $buffer]] findITerm A]
+}
+
+# ---------------------------------------------------------------------------
+# Partition clock feed
+# ---------------------------------------------------------------------------
+
+# The partitions' clock pins hang on a tree of their own from the net that
+# fed them: a buffer of block_feed_buffer drives each group of pins, the
+# groups halved by place until one holds block_feed_fanout pins at most,
+# each buffer at the centre of its pins and block_feed_drop um below them,
+# so that the feed's wires cross the band under the pins instead of running
+# along it. Each pin then stands block_clock_lead ps ahead of the top's
+# register mean at SS: where one comes later, the registers' tree gets
+# delay buffers at its root; a pin that comes earlier by more than
+# block_lead_tolerance gets delay buffers in front of it.
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list [microns $x] [microns $y]]
+}
+
+proc feed_group {iterms name} {
+    set xs 0.0
+    set ys 0.0
+    foreach iterm $iterms {
+        lassign [iterm_xy $iterm] x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+    }
+    set count [llength $iterms]
+    set buffer [insert_buffer -buffer_cell $::block_feed_buffer \
+                    -load_pins [lmap iterm $iterms {pin_name $iterm}] \
+                    -location [list [expr {$xs / $count}] [expr {$ys / $count - $::block_feed_drop}]] \
+                    -buffer_name $name -net_name ${name}_net]
+    if {$count > $::block_feed_fanout} {
+        set sorted [lsort -command {apply {{a b} {
+            expr {[lindex [iterm_xy $a] 0] < [lindex [iterm_xy $b] 0] ? -1 : 1}
+        }}} $iterms]
+        set half [expr {($count + 1) / 2}]
+        feed_group [lrange $sorted 0 [expr {$half - 1}]] ${name}_0
+        feed_group [lrange $sorted $half end] ${name}_1
+    }
+    return [[$::block findInst [get_full_name $buffer]] findITerm A]
+}
+
+if {[llength $block_clocks]} {
+    set feed_net [lindex $block_clocks 0 1]
+    set pins {}
+    foreach entry $block_clocks {
+        lassign $entry inst net_name
+        if {$net_name ne $feed_net} {
+            error "partition clock pins on $net_name and $feed_net: one feed expected"
+        }
+        set pin [$inst findITerm $block_clock_pin]
+        $pin connect [$block findNet $feed_net]
+        lappend pins $pin
+    }
+    set feed_input [feed_group $pins partition_clock_feed]
+    detailed_placement
+
+    set added_root 0
+    set added_pins 0
+    while {1} {
+        estimate_parasitics -placement
+        set target [expr {[mean_register_arrival [lindex [dict keys $scan_chains] 0]] - $block_clock_lead}]
+        set latest 0.0
+        set early {}
+        foreach pin $pins {
+            set arrival [get_property [get_pins [pin_name $pin]] arrival_max_rise]
+            set latest [expr {max($latest, $arrival)}]
+            if {$arrival < $target - $block_lead_tolerance} {
+                lappend early $pin
+            }
+        }
+        puts [format "cts: partition clock pins latest at %.1f ps, aim %.1f ps, %d early" \
+                  $latest $target [llength $early]]
+        if {$latest > $target + $clock_follow_tolerance && $added_root < $clock_follow_limit} {
+            # The registers' side of the feed net, delayed at its root
+            set loads {}
+            foreach iterm [[$block findNet $feed_net] getITerms] {
+                if {[$iterm isInputSignal] && $iterm ne $feed_input} {
+                    lappend loads [pin_name $iterm]
+                }
+            }
+            set driver [driver_of [$block findNet $feed_net]]
+            if {$driver ne ""} {
+                set at [iterm_xy $driver]
+            } else {
+                set bterm [lindex [[$block findNet $feed_net] getBTerms] 0]
+                set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+                set at [list [microns [$box xMin]] [microns [$box yMin]]]
+            }
+            insert_buffer -buffer_cell $clock_delay_buffer -load_pins $loads -location $at \
+                -buffer_name register_clock_delay_$added_root -net_name register_clock_delay_${added_root}_net
+            detailed_placement
+            incr added_root
+            continue
+        }
+        if {![llength $early] || $added_pins >= $clock_follow_limit * [llength $pins]} {
+            break
+        }
+        foreach pin $early {
+            set name [string map {. _ / _ [ _ ] _ \\ {}} [pin_name $pin]]
+            buffer_in_front $pin $clock_delay_buffer ${name}_lead_[incr added_pins]
+        }
+        detailed_placement
+    }
+    estimate_parasitics -placement
+    set register_mean [mean_register_arrival [lindex [dict keys $scan_chains] 0]]
+    foreach pin $pins {
+        puts [format "cts: %s at %.1f ps, %.1f ps ahead of the registers' mean %.1f ps" \
+                  [pin_name $pin] [get_property [get_pins [pin_name $pin]] arrival_max_rise] \
+                  [expr {$register_mean - [get_property [get_pins [pin_name $pin]] arrival_max_rise]}] \
+                  $register_mean]
+    }
+    puts "cts: partition clock feed with $added_root delay buffers at the registers' root\
+          and $added_pins in front of the pins"
 }
 
 # ---------------------------------------------------------------------------
