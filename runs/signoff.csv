@@ -4,14 +4,14 @@ analytics_engine,bench_idle_start_ns,6686.5
 analytics_engine,bench_load_end_ns,4180.5
 analytics_engine,bench_load_start_ns,315.5
 analytics_engine,bench_read_bytes_per_cycle,64
-analytics_engine,cell_area_um2,9669.69
+analytics_engine,cell_area_um2,9669.62
 analytics_engine,core_area_um2,153584
 analytics_engine,die_area_um2,157197
 analytics_engine,excepted_endpoints,102
 analytics_engine,exceptions,4
 analytics_engine,hold_slack_ns,0.009169
 analytics_engine,period_ns,1
-analytics_engine,power_mw,166.139
+analytics_engine,power_mw,166.138
 analytics_engine,setup_slack_ns,0.041762
 analytics_engine,synth_cells,34790
 analytics_engine,timed_endpoints,74308
