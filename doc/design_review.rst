@@ -375,7 +375,8 @@ clock power sat in cells that the flow inserts, several of them from stock
 settings where a plan was needed. Each finding below has a short name,
 the case that shows it, its severity, the fix and the run that covers it
 (``runs/``). Release 1.1 carries the fixes. Finding R9 came from the top's
-sign-off of the first release build of 1.1 (run release-2).
+sign-off of the first release build of 1.1 (run release-2), and R10 from
+a trial of run recovery-5.
 
 .. list-table::
    :header-rows: 1
@@ -401,11 +402,15 @@ sign-off of the first release build of 1.1 (run release-2).
        ``BUFx12f``) for 16,078 registers behind 354 gates; 3.657 mW
        against the new goal of 3.20.
      - major
-     - The same leaf gates and cells sized by level: 3.657 to 3.39 mW.
-       Open: the top's registers are clocked about 320 ps behind the
-       partitions' clock pins, and its inner levels draw 1.84 mW; two more
-       variants (a 50 ps slew aim, larger leaf buffers) did no better.
-     - recovery-1, release-2
+     - The same leaf gates and cells sized by level: 3.657 to 3.341 mW
+       (release-4). Open: the tree balances the top's registers against
+       the partitions' own trees, about 290 ps behind the partitions'
+       clock pins; two more variants (a 50 ps slew aim, larger leaf
+       buffers) did no better, and the partitions' pins fed apart from
+       the registers' tree took 100 ps off the registers' latency but gave
+       3.205 and 3.378 mW in two trees, as the leaves' power under the
+       workload moved by up to 0.3 mW between trees.
+     - recovery-1, recovery-5, release-4
    * - R3
      - *Placement's buffers.* 9,349 buffers of the top's global
        placement, 850 um2, the largest class of inserted cells.
@@ -456,9 +461,12 @@ sign-off of the first release build of 1.1 (run release-2).
        no device.
      - minor
      - The README and the integration notes say so. The partition's DRC
-       ran with four more seeds on the release build; the top's did not
-       (about six hours of the machine), which stays open.
-     - release-2
+       ran with four more seeds on its layout (90 distinct windows); the
+       top's with one more on its layout (451 distinct windows). Three
+       more seeds of the top, about 100 minutes each beside a sign-off
+       run, were stopped unfinished to keep the machine's memory for the
+       release's sign-off, and stay open.
+     - release-2, release-3, release-4
    * - R9
      - *A port register late once routed.* On the release-2 build the
        top's core reset register, which drives ``m_axi_rready`` and
@@ -469,5 +477,16 @@ sign-off of the first release build of 1.1 (run release-2).
      - major
      - The ECO stage moves each port register further than 20 ps from
        its clock's mean on the route's extraction to the tree net of its
-       own branch nearest the mean, and routes the nets again.
-     - recovery-4, release-3
+       own branch nearest the mean, and routes the nets again. In the
+       release build the furthest port register stands 40.9 ps from the
+       mean at SS.
+     - recovery-4, release-3, release-4
+   * - R10
+     - *Limit buffers named twice.* On a trial tree of run recovery-5 the
+       ECO's limit repair split one net's loads in both of its rounds and
+       gave the second split's buffers the first's names, and the stage
+       stopped.
+     - minor
+     - A net split again gets buffers of new names. The release layouts
+       are unchanged by it (no net there is split twice).
+     - recovery-5, release-4
