@@ -70,7 +70,7 @@ The timing reports come from the flow's own timer and read slightly
 differently from sign-off, whose figures are in the README. The engine's
 Liberty views give the clock tree path from ``clk`` at each corner; at SS,
 at the smallest input slew, it runs from 527 to 653 ps for ``clk`` and
-from 504 to 557 ps for ``ctrl_clk`` (run release-2).
+from 504 to 557 ps for ``ctrl_clk`` (run release-4).
 
 2. Outline and pins
 ===================
@@ -135,7 +135,7 @@ them from above. The specification allows 3% of static drop on each
 supply, with 3 mW for every active memory. Sign-off measured 1.32% on VDD
 and 1.26% on VSS inside the top, fed over its M9 pins with each partition
 at its own 25.49 mW, and 0.77% inside a partition from its own pins (run
-release-2). The chip's grid must therefore keep its own drop to the M9
+release-4). The chip's grid must therefore keep its own drop to the M9
 straps within 0.91% on VDD, so that the sum stays within 3%. The block
 draws 166.1 mW in the bench's workload at TT; with the clock running and
 no task queued its standard cells draw 5.5% of their full-load power.
@@ -170,22 +170,22 @@ layout, so DRC and LVS stop at their pins.
 
 Sign-off's DRC runs the flow's KLayout deck for ASAP7 (the kit has no
 sign-off deck) on a sample of the die: 37 of the partition's 182 windows
-of 10 um and 325 of the top's 1,624 in one run, drawn by a seed. On the
-release build the partition's DRC ran with four more seeds, and the
-windows that the five runs covered together are given in the README; the
-top's ran with its default seed only. The
-kit has no antenna rules, so sign-off's antenna check does not apply.
+of 10 um and 325 of the top's 1,624 in one run, drawn by a seed. The
+partition's layout was also checked with four more seeds and the top's
+with one more; the windows that the runs of each level covered together
+are given in the README. The kit
+has no antenna rules, so sign-off's antenna check does not apply.
 Sign-off's LVS traces the GDS's metal and vias to every pin, supplies
 included, and holds each cell's layout to its library's; it extracts no
 device. At the top each partition is
 timed by its Liberty views; a flat timing run of both levels' netlists and
-parasitics at SS and FF in both modes confirms it (run release-2: setup
+parasitics at SS and FF in both modes confirms it (run release-4: setup
 +17.6 ps at SS, hold +6.0 ps at FF).
 
 8. Limitations and open items
 =============================
 
-The engine holds 183,481 placed instances without fill, against the
+The engine holds 183,480 placed instances without fill, against the
 requirements' figure of about 115,000 and the goal of 180,000 of release
 1.1. The top's clock power and cell area are above their release 1.1
 goals (README, Section 1). The partition's hold slack is +6.0 ps at FF. Completions of two PEs that

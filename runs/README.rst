@@ -491,18 +491,60 @@ the stage does not give.
      - 0
      - 0
      - \-
+   * - recovery-4
+     - d6ef53c
+     - top
+     - ECO: port registers moved nearer the mean, from release-2's route
+     - +12.8
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - \-
+   * - release-3
+     - d6ef53c
+     - PE, top
+     - clean checkout: both levels, sign-off, checks, hand-off
+     - +41.8
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - \-
+   * - recovery-5
+     - 15302cf
+     - top
+     - partitions' clocks fed apart from the registers' tree; not kept
+     - +48.3
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 9,699.5
+   * - release-4
+     - 2a02aa1
+     - PE, top
+     - clean checkout: both levels, sign-off, checks, hand-off
+     - +41.8
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - \-
 
 The records of these runs follow in this folder, one file a run;
 top-signoff-2 is recorded with top-signoff-1, pe-signoff-3 and pe-signoff-4
 with pe-signoff-2, top-route-3 with top-signoff-3, pe-signoff-6 and checks-1 with
 top-signoff-4, every run from pe-signoff-7 to top-signoff-5 with
 top-signoff-6, and every run from top-route-9 to bench-5 with
-top-route-10. Runs rebuild-1, release-1, recovery-1 to -3 and release-2
-have records of their own. The recovery runs are families of variants,
+top-route-10. Runs rebuild-1, release-1, recovery-1 to -5 and release-2
+to -4 have records of their own. The recovery runs are families of variants,
 each built in a folder of its own from the working trees that led to the
 commit named. Their rows give the kept variant's figures at its last
 stage, but for recovery-2, whose row gives the global route of its
-rejected variant without the placer's repair.
+rejected variant without the placer's repair; recovery-4's row gives the
+flow's own reading of its ECO stage, and recovery-5's the final stage of
+its variant A, the one that was taken to sign-off's power check first.
 
 .. [1] Both ran from the working tree before its commit, with the flow
    of f9eeab3 and the memory-gate search of 85e39c0: top-route-4 on the
@@ -516,7 +558,9 @@ rejected variant without the placer's repair.
 Release    Commit       Built from          Runs
 =========  ===========  ==================  ==========================================
 1.0        16a6055      63bd93f             rebuild-1, release-1 (tag ``v1.0``)
-1.1        see README   aab543c             release-2 (tag ``v1.1``)
+1.1        see README   2a02aa1             release-4 (tag ``v1.1``); release-2
+                                            (aab543c) and release-3 (d6ef53c)
+                                            were earlier builds
 =========  ===========  ==================  ==========================================
 
 A tag made in an earlier session was not seen on the landed branch, so
