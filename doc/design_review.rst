@@ -462,10 +462,8 @@ a trial of run recovery-5.
      - minor
      - The README and the integration notes say so. The partition's DRC
        ran with four more seeds on its layout (90 distinct windows); the
-       top's with one more on its layout (451 distinct windows). Three
-       more seeds of the top, about 100 minutes each beside a sign-off
-       run, were stopped unfinished to keep the machine's memory for the
-       release's sign-off, and stay open.
+       top's with four more on its layout (seed 2: 451 distinct windows
+       with the default seed's; seeds 3 to 5: 597).
      - release-2, release-3, release-4
    * - R9
      - *A port register late once routed.* On the release-2 build the

@@ -171,8 +171,7 @@ layout, so DRC and LVS stop at their pins.
 Sign-off's DRC runs the flow's KLayout deck for ASAP7 (the kit has no
 sign-off deck) on a sample of the die: 37 of the partition's 182 windows
 of 10 um and 325 of the top's 1,624 in one run, drawn by a seed. The
-partition's layout was also checked with four more seeds and the top's
-with one more; the windows that the runs of each level covered together
+layout of each level was also checked with four more seeds; the windows that the runs of each level covered together
 are given in the README. The kit
 has no antenna rules, so sign-off's antenna check does not apply.
 Sign-off's LVS traces the GDS's metal and vias to every pin, supplies

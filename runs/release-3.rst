@@ -138,7 +138,8 @@ release-4's sign-off and the partition's release run, each with
 ``-j 4`` and its own ``--out``; at 19:42 seed 3 had checked 64 of its 325
 windows and the machine had 12 GB of memory left, so the seeds were
 stopped to keep the memory for the release's sign-off. They have no
-verdict, are not counted and stay open.
+verdict and are not counted; the same seeds ran again on release-4's
+build, whose GDS is this one's (``runs/release-4.rst``, Section 3).
 
 4. Hand-off
 ===========

@@ -124,10 +124,25 @@ partition's layout is byte for byte that of runs release-2 and
 release-3, whose DRC ran with four more seeds (``runs/release-2.rst``,
 Section 3): 90 distinct windows of its 182, each run passed.
 
-The top's DRC ran with one more seed on the same layout (seed 2, 451
-distinct windows of the 1,624 with the default seed's;
-``runs/release-3.rst``, Section 3). Three more seeds were stopped
-unfinished and stay open.
+The top's DRC ran with seed 2 on the same layout in the first build of
+commit d6ef53c (451 distinct windows of the 1,624 with that build's
+default seed; ``runs/release-3.rst``, Section 3). Once this build's
+sign-off had ended, seeds 3 to 5 ran on it side by side, each with ``-j
+5`` and its own ``--out`` (``signoff run signoff/analytics_engine.toml
+--only drc --seed N``), from 21:42 to 22:25; each passed on 325 windows.
+``scripts/drc_windows.py`` then counted, in 10 s:
+
+.. code-block:: text
+
+   build/signoff/analytics_engine: 325 windows
+   top_seed3: 325 windows
+   top_seed4: 325 windows
+   top_seed5: 325 windows
+   DRC WINDOWS: 597 distinct windows over 4 runs
+
+Seed 2's clips stayed on the machine that this one replaced, so no count
+joins all five runs; at most 723 of the 1,624 windows were checked, at
+least 597.
 
 4. Release runs and hand-off
 ============================
