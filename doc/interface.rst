@@ -60,8 +60,8 @@ count0..3   24      number of records in input run 0 to 3
 COUNT, SUM and MAX read run 0 alone and ignore runs 1 to 3. MERGE reads all
 four runs. A run of zero records is allowed.
 
-A descriptor is checked when ``SUBMIT`` is written. It fails with status
-``DESC_ERROR`` when any of the following holds:
+A descriptor is checked when its ``SUBMIT`` is taken (Section 2.2). It
+fails with status ``DESC_ERROR`` when any of the following holds:
 
 * opcode is 4 or above;
 * ``dst`` is not a multiple of 64;
@@ -71,9 +71,9 @@ A descriptor is checked when ``SUBMIT`` is written. It fails with status
   ``QUERY_ENTRIES``.
 
 Fields that an opcode does not use are not checked. A failed descriptor is
-not dispatched. Its completion enters the completion queue in the cycle
-after the ``SUBMIT`` write is accepted, with a result count and a cycle count
-of 0 and a PE number of 0.
+not dispatched. Its completion enters the completion queue at the
+``ctrl_clk`` edge after the one at which the ``SUBMIT`` is taken, with a
+result count and a cycle count of 0 and a PE number of 0.
 
 1.3 Results
 -----------
@@ -197,19 +197,23 @@ irq               out  1      completion interrupt, level, high while
                               queue is not empty
 ================  ===  =====  ============================================
 
-The port handles one write and one read at a time. A write is taken when
-both its address and its data have arrived, in either order or together.
-From the first ``ctrl_clk`` edge that samples ``ctrl_rst_n`` low, and while
-it stays low, every ready and valid output is low. Addresses
-are byte addresses of 32-bit registers; bits 1:0 are ignored. An address
-that names no register reads 0 and answers SLVERR, and a write to it
-changes nothing and answers SLVERR. A write to a read-only register
-answers SLVERR and changes nothing.
+The port handles one write and one read at a time. A write is taken at the
+first ``ctrl_clk`` edge at which both its address and its data have
+arrived, in either order or together, and the previous write's response
+has been accepted. It changes its register, and its response becomes
+valid, at the next edge. The address and data of the next write can be
+accepted while that response is held (``s_axil_bready`` low). From the
+first ``ctrl_clk`` edge that samples ``ctrl_rst_n`` low, and while it stays
+low, every ready and valid output is low. Addresses are byte addresses of
+32-bit registers; bits 1:0 are ignored. An address that names no register
+reads 0 and answers SLVERR, and a write to it changes nothing and answers
+SLVERR. A write to a read-only register answers SLVERR and changes nothing.
 
-A read and a write can be in progress in the same cycle. A read of a
-register that a write changes in the same ``ctrl_clk`` cycle returns the
-value from before the write. A read of the completion registers in the
-cycle in which ``CPL_POP`` is written returns the old head.
+A read and a write can be in progress in the same cycle. A read whose
+address is accepted at or before the edge at which a write is taken
+returns the value from before the write, and one accepted later the value
+after it. This includes the completion registers after ``CPL_POP`` and
+``STATUS`` after ``SUBMIT``.
 
 2.3 Buffer port
 ---------------
@@ -235,7 +239,7 @@ m_axi_rdata       in   512
 m_axi_rresp       in   2
 m_axi_rlast       in   1
 m_axi_rvalid      in   1
-m_axi_rready      out  1      high whenever the core is out of reset
+m_axi_rready      out  1      high outside reset (see the rules below)
 m_axi_awid        out  6      ``{4'b0000, pe[1:0]}``
 m_axi_awaddr      out  40     64-byte aligned
 m_axi_awvalid     out  1
@@ -247,7 +251,7 @@ m_axi_wready      in   1
 m_axi_bid         in   6
 m_axi_bresp       in   2
 m_axi_bvalid      in   1
-m_axi_bready      out  1      high whenever the core is out of reset
+m_axi_bready      out  1      high outside reset (see the rules below)
 ================  ===  =====  ============================================
 
 The engine follows these rules, which a checker on the port can hold it to:
@@ -260,8 +264,9 @@ The engine follows these rules, which a checker on the port can hold it to:
   interleaved, and B responses of different IDs in any order;
 * RRESP and BRESP values SLVERR (2) and DECERR (3) are errors; EXOKAY is
   taken as OKAY;
-* from the first ``clk`` edge that samples ``rst_n`` low, and while it
-  stays low, every valid and ready output is low.
+* every valid and ready output is low from the first ``clk`` edge that
+  samples ``rst_n`` low until the second edge that samples it high, and
+  ``m_axi_rready`` and ``m_axi_bready`` are high from then on.
 
 The buffer controller shares ``rst_n`` as its ARESETn, so no transaction is
 outstanding across a core reset.
@@ -309,8 +314,8 @@ Offset   Name            Type  Reset      Contents
 0x0CC    CPL_POP         WO    n/a        any value: drop the head
 =======  ==============  ====  =========  ==================================
 
-Bits that a register does not list read 0 and are not stored. ``ID`` reads
-0x41450001.
+Bits that a register does not list read 0 and are not stored. ``SUBMIT``
+and ``CPL_POP`` read 0 and answer OKAY. ``ID`` reads 0x41450001.
 
 ``CONFIG`` reads ``[3:0]`` QUERY_ENTRIES, ``[7:4]`` the number of PEs (4),
 ``[11:8]`` the task queue depth (4) and ``[15:12]`` the completion queue
@@ -319,8 +324,15 @@ depth (8).
 ``STATUS`` reads ``[3:0]`` tasks queued and not dispatched (0 to 4),
 ``[7:4]`` completions waiting (0 to 8), ``[11:8]`` tasks outstanding (0 to
 8), ``[15:12]`` one busy bit per PE, ``[16]`` CORE_RESET (the core domain is
-in reset), ``[17]`` DRAINING (Section 6.2) and ``[18]`` REJECTED (the last
-``SUBMIT`` was refused).
+in reset), ``[17]`` DRAINING (Section 6.2 of the plan) and ``[18]`` REJECTED
+(the last ``SUBMIT`` was refused).
+
+CORE_RESET reads 1 from the second ``clk`` edge that samples ``rst_n`` low
+until the second edge that samples it high. DRAINING clears at the third
+``clk`` edge after the one at which the last write response of the tasks
+that were running at the control reset is accepted, or at the fourth edge
+after the one at which the top samples the last of their end markers
+(``wrreq_valid``), if that is later.
 
 The descriptor registers keep their values after ``SUBMIT``, so a
 descriptor that differs in one field needs one write and a ``SUBMIT``.
@@ -328,10 +340,10 @@ descriptor that differs in one field needs one write and a ``SUBMIT``.
 3.2 Queues and submission
 -------------------------
 
-A task is outstanding from its accepted ``SUBMIT`` until ``CPL_POP`` drops
-its completion. At most 8 tasks are outstanding, and at most 4 of them wait
-in the task queue for dispatch. The completion queue therefore never
-overflows.
+A task is outstanding from the edge at which its ``SUBMIT`` is taken, if
+the ``SUBMIT`` is not refused, until ``CPL_POP`` drops its completion. At
+most 8 tasks are outstanding, and at most 4 of them wait in the task queue
+for dispatch. The completion queue therefore never overflows.
 
 A ``SUBMIT`` write is refused, with SLVERR and ``STATUS.REJECTED`` set,
 when the task queue holds 4 tasks, when 8 tasks are outstanding, or while
@@ -343,10 +355,10 @@ The completion queue is first in, first out. ``CPL_INFO``, ``CPL_COUNT``
 and ``CPL_CYCLES`` show its head, and read 0 with ``valid`` clear when it is
 empty. ``CPL_POP`` on an empty queue changes nothing and answers OKAY.
 
-A ``SUBMIT`` and a completion from the core in the same ``ctrl_clk`` cycle
-are both taken; the completion enters the queue first. A descriptor error
-and a core completion in the same cycle enter in that order: the core's
-completion first.
+A completion from the core that enters the queue at the edge after the one
+at which a ``SUBMIT`` is taken neither delays nor refuses that ``SUBMIT``.
+When the descriptor fails its check, both completions enter at that edge,
+the core's first.
 
 3.3 Dispatch order
 ------------------
@@ -375,6 +387,7 @@ Port                Dir  Width  Meaning
 ==================  ===  =====  ============================================
 clk                 in   1
 rst_n               in   1      registered copy of the core reset
+                                (see below)
 scan_en             in   1
 scan_in             in   8
 scan_out            out  8
@@ -404,6 +417,10 @@ wrreq_data          out  256
 wrreq_credit        in   1      pulse: one write buffer entry is free
 ==================  ===  =====  ============================================
 
+``task_ready``, ``done_valid``, ``rdreq_valid``, ``wrreq_valid`` and
+``wrreq_last`` are low from the second ``clk`` edge that samples ``rst_n``
+low. The other ``rdreq_*`` and ``wrreq_*`` outputs are not reset.
+
 The PE starts with ``RDREQ_CREDITS`` = 4 request credits and
 ``WRREQ_CREDITS`` = 8 write credits after reset. Each ``rdreq_valid`` takes
 one request credit and each ``wrreq_valid`` one write credit. The top
@@ -414,7 +431,9 @@ Beats reach the PE in the order in which its requests were made, and the
 beats of one request in address order. A beat carries two records; the
 upper record of the last beat of an odd-length run is ignored.
 
-A ``task_valid`` pulse is sent only when ``task_ready`` is high and the top
-has not sent a task since the PE's last ``done_valid``. A ``task_valid``
-while the PE is busy or in reset breaks this rule and its effect is
-undefined; the bench asserts that it never happens.
+``done_valid`` is high in the cycle after the end marker's
+``wrreq_valid``, and ``task_ready`` rises at the edge that begins that
+cycle. A ``task_valid`` pulse is sent only when ``task_ready`` is high and
+the top has not sent a task since the PE's last ``done_valid``. A
+``task_valid`` while the PE is busy or in reset breaks this rule and its
+effect is undefined; the bench asserts that it never happens.

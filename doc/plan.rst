@@ -159,6 +159,17 @@ goes alone, with the other half's strobes low. Writes are single beats, so
 none crosses 4 KB. The write engine takes the four write buffers
 round-robin and issues at most one write per cycle, its AW and W together.
 
+At most 31 writes of a PE wait for their responses, which keeps the
+completion tracker's six-bit write counts unambiguous. With the write
+latency ``Lb`` of Section 5, a write holds its place for ``Lb`` + 3
+cycles: the cycle in which it is issued, the ``Lb`` cycles from its W to
+its response, and two more until the response has been counted. A lone
+task writes one line every 4 cycles (two records a line, one record every
+two cycles), so the 31 places cover 124 cycles and the PE keeps its write
+rate while ``Lb`` + 3 is at most 124, up to ``Lb_max`` = 121 cycles. Above
+``Lb_max`` the writes fall behind the results and the cycle counts of
+Section 5 are no longer exact.
+
 A task completes when its end marker has reached the head of its PE's
 write buffer and every B response of the task's writes has arrived. The
 completion carries the count and the read error flag from the end marker,
@@ -230,9 +241,10 @@ engine posts the completion. The completion reports it (``CPL_CYCLES``).
 For a task that runs alone, with a memory that accepts every AR and AW at
 once, returns the first beat of each read burst ``L`` cycles after its AR
 (then one beat a cycle), and answers each write ``Lb`` cycles after its W,
-the cycle count is given below for ``L`` up to ``L_max``. ``N`` is the
-run's record count (for MERGE the total of the four runs), ``Q`` the query
-count, ``R`` the result count and ``B(N) = ceil(N/2)`` the number of beats.
+the cycle count is given below for ``L`` up to ``L_max`` and ``Lb`` up to
+``Lb_max``. ``N`` is the run's record count (for MERGE the total of the
+four runs), ``Q`` the query count, ``R`` the result count and
+``B(N) = ceil(N/2)`` the number of beats.
 
 =========  ==================================  ==========================================
 Operation  Condition                           Cycle count
@@ -309,8 +321,7 @@ and the last record:
 * COUNT: 4 + 5 + 5 - 2 = 12. The query beats arrive first, so the first
   record's beat follows the first query beat by ``4*B(Q)``, and the results
   leave 5, 7 and so on up to ``2Q + 3`` cycles after the last record's first
-  use. With N = 0 the results wait as long as they would after a record
-  whose beat followed the last query beat, so the same constant holds.
+  use. With N = 0 the table's formula holds with ``2*N`` = 0.
 * MERGE: 4 + 48 + 5 + 4 + 5 - 2 = 64. The 48 cycles are the first bursts
   of runs 0 to 2 (12 beats at one every 4 cycles), which arrive before the
   first beat of run 3 and with it the last head that the merge waits for.
@@ -339,17 +350,19 @@ R beat accepted to ``rddata_valid`` at the PE's port            4
 end marker at the PE's port to the completion posting, no       3
 write outstanding
 B response accepted to the completion posting                   2
-``SUBMIT`` handshake to dispatch                                2
+``SUBMIT`` taken to dispatch                                    2
 dispatch to ``task_valid``                                      1
 completion posting to ``CPL_INFO`` valid and ``irq``            2 or 3
 ==============================================================  ==========
 
 A line is closed by its upper record, or by the end marker behind a lone
-lower record. The ``SUBMIT`` handshake completes at a ``ctrl_clk`` edge.
-The descriptor is checked and queued in the ``ctrl_clk`` cycle that
-follows, and the dispatcher takes the queue head only in the first ``clk``
-cycle after a ``ctrl_clk`` edge, so a task that finds a free PE is
-dispatched 2 ``clk`` cycles after its handshake edge. A completion posted
+lower record. A ``SUBMIT`` is taken at a ``ctrl_clk`` edge, which is later
+than its handshake while the previous write's response is held
+(Analytics engine: ports and registers, Section 2.2). The descriptor is
+checked and queued in the ``ctrl_clk`` cycle that follows, and the
+dispatcher takes the queue head only in the first ``clk`` cycle after a
+``ctrl_clk`` edge, so a task that finds a free PE is dispatched 2 ``clk``
+cycles after the edge at which its ``SUBMIT`` is taken. A completion posted
 in the first ``clk`` cycle of a ``ctrl_clk`` cycle reaches ``CPL_INFO`` and
 ``irq`` 2 cycles later, and one posted in the second cycle 3 cycles later,
 at the next ``ctrl_clk`` edge that samples the crossing register.
@@ -403,13 +416,15 @@ reset, so that the reset reaches the gated flops. The top registers
 
 A reset of ``rst_n`` alone clears the core domain: the dispatcher, the read
 and write engines, the read buffer's state and every PE. From the first
-``clk`` edge that samples it low until it has been high for one edge, the
-buffer port drives every valid and ready output low, and ``task_ready`` of
-every PE is low. The control domain sees the core reset, sets
-``STATUS.CORE_RESET``, and posts a completion with status ``CORE_RESET`` for
-every task that it had dispatched and not seen complete. Tasks still in
-the task queue stay there and are dispatched once the PEs are ready again.
-A task is reported exactly once, either by its completion or as lost.
+``clk`` edge that samples it low until the second edge that samples it
+high, the buffer port drives every valid and ready output low.
+``task_ready`` of every PE is low at the PE's pin from the third edge after
+the first one that samples ``rst_n`` low. The control domain sees the core
+reset, sets ``STATUS.CORE_RESET``, and posts a completion with status
+``CORE_RESET`` for every task that it had dispatched and not seen complete.
+Tasks still in the task queue stay there and are dispatched once the PEs
+are ready again. A task is reported exactly once, either by its completion
+or as lost.
 
 A reset of ``ctrl_rst_n`` alone clears the control domain: the registers,
 both queues and the record of dispatched tasks. The control port drives
@@ -536,10 +551,11 @@ driven by ``BUFx2_ASAP7_75t_R`` in ``func``, and every other input,
 clocks included, by ``BUFx4_ASAP7_75t_R``. In ``shift`` every input is
 driven by ``BUFx4_ASAP7_75t_R``. Every output drives 4 fF.
 
-Scan chains 0 to 47 are timed on ``clk`` and chains 48 to 50 on ``ctrl_clk``, and
-``scan_en`` is timed on both. In ``func``, setup from ``scan_in`` and to
-``scan_out`` is not checked (Section 7.3), because the chains run about
-500 um from the west edge into the far partitions.
+Scan chains 0 to 47 are timed on ``clk`` and chains 48 to 50 on
+``ctrl_clk``. ``scan_en`` is held constant by case analysis in both modes
+(Section 7.3), so it is not timed. In ``func``, setup from ``scan_in``
+and to ``scan_out`` is not checked (Section 7.3), because the chains run
+about 500 um from the west edge into the far partitions.
 
 7.2 Partition ports
 -------------------
