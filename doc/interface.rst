@@ -366,10 +366,12 @@ the core's first.
 Tasks leave the task queue in the order of their ``SUBMIT`` writes. The task
 at the head goes to the lowest-numbered PE that is free. A PE is free when
 its ready output is high and it has not been given a task since its last
-``done`` pulse. Completions of different PEs that finish in different
-``ctrl_clk`` cycles enter the completion queue in the order in which they
-finish, which is not the submission order. The order of completions that
-finish in the same ``ctrl_clk`` cycle is free.
+``done`` pulse. Completions enter the completion queue one per ``ctrl_clk``
+cycle, in the order in which their tasks finish, which is not the submission
+order and which the ports do not show. A task finishes in the ``ctrl_clk``
+cycle in which its last write response is accepted. The order of completions
+that wait to enter at the same time is free, as is the order of a task that
+writes nothing against other completions.
 
 4. PE ports
 ===========
