@@ -64,7 +64,9 @@
       "+test=cycles",
       "+test=core_reset",
       "+test=ctrl_reset",
-      "+test=workload"
+      "+test=workload",
+      "+test=long_writes",
+      "+test=merge_order"
     ]
   },
   "spec": "doc/plan.rst",
