@@ -64,9 +64,7 @@
       "+test=cycles",
       "+test=core_reset",
       "+test=ctrl_reset",
-      "+test=workload",
-      "+test=long_writes",
-      "+test=merge_order"
+      "+test=workload"
     ]
   },
   "spec": "doc/plan.rst",
