@@ -59,6 +59,8 @@ module completion_tracker (
 
   logic [3:0][2:0]  current_slot;
   logic [3:0][5:0]  last_end_target;
+  logic [3:0]       lines_since_end;
+  logic [3:0]       wrote_lines;
   logic [3:0]       error_seen;
 
   logic [3:0]       end_marker;
@@ -78,6 +80,13 @@ module completion_tracker (
     assign end_marker[p]  = wrreq_valid[p] && wrreq_last[p];
     assign b_now[p]       = b_count[p] + 6'(b_event && b_event_pe == p);
     assign b_error_now[p] = b_event && b_event_pe == p && b_event_error;
+  end
+
+  // A line count moves by one at most a cycle, so it differs from the mark
+  // in the first cycle after a line is allocated. The flag keeps that, since
+  // a task of 64 lines brings the six-bit count back to its mark.
+  for (genvar p = 0; p < 4; p++) begin : g_pe_lines
+    assign wrote_lines[p] = lines_since_end[p] || alloc_count[p] != last_end_target[p];
   end
 
   // slot transitions
@@ -182,7 +191,7 @@ module completion_tracker (
         result_count[s] <= wrreq_result[slot_pe[s]][31:0];
         read_error[s]   <= wrreq_result[slot_pe[s]][32];
         target[s]       <= alloc_count[slot_pe[s]];
-        has_writes[s]   <= alloc_count[slot_pe[s]] != last_end_target[slot_pe[s]];
+        has_writes[s]   <= wrote_lines[slot_pe[s]];
       end
       if (to_done[s]) begin
         write_error[s] <= has_writes[s] && (error_seen[slot_pe[s]] || b_error_now[slot_pe[s]]);
@@ -195,6 +204,7 @@ module completion_tracker (
     if (!core_rst_n) begin
       current_slot    <= '0;
       last_end_target <= '0;
+      lines_since_end <= '0;
       error_seen      <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
@@ -203,6 +213,9 @@ module completion_tracker (
         end
         if (end_marker[p]) begin
           last_end_target[p] <= alloc_count[p];
+          lines_since_end[p] <= 1'b0;
+        end else begin
+          lines_since_end[p] <= wrote_lines[p];
         end
         if (writes_closed[p]) begin
           error_seen[p] <= 1'b0;
