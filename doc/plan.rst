@@ -113,7 +113,9 @@ latency.
 A PE requests a burst (beat address, 1 to 16 beats, run number) only when
 its staging buffer has room reserved for every record of the burst and it
 holds a request credit. SUM, MAX and COUNT use bursts of 8 beats and MERGE
-bursts of 4 beats, with a shorter last burst. The top queues each request
+bursts of 4 beats, with a shorter last burst. While the latency of its first
+burst is under 16 cycles, MERGE asks for one beat at a time after each
+run's first burst (Section 3.4). The top queues each request
 in the PE's request FIFO of 4 entries and returns a credit when the request
 leaves it.
 
@@ -197,6 +199,23 @@ buffer and the next register. One record per interval moves from the
 staging buffer to the run-head buffer, for the run with the fewest records
 there among those with data in staging.
 
+Beats reach a PE no faster than the merge takes records, so a burst of a
+run that the merge is not taking delays the run that it is taking, and the
+merge loses that time for good. MERGE therefore asks for the first burst of
+every run round-robin, since the merge needs every head, and for each later
+burst only when the beats still owed arrive within the latency of the
+task's first burst. Each choice is then made as late as the bus allows.
+The choice is made as follows:
+
+* Once the merge has taken four records, the burst goes to the run that
+  holds the fewest records ahead of the merge among the runs of those
+  four, in requested and not yet merged records.
+* Before that, the burst goes to the run whose head is lowest, or
+  round-robin while the merge has not yet ordered its four heads.
+* While the first burst's latency is under 16 cycles, these later bursts
+  are one beat long, so that a burst for a run that is not needed costs
+  the merge 4 cycles and not 16.
+
 3.5 Staging read
 ----------------
 
@@ -266,10 +285,15 @@ does not wait for a write response. MERGE with short runs sends first
 bursts of fewer than 4 beats, which shortens its start.
 
 For MERGE whose output comes from the runs unevenly, the cycle count
-depends on the data. It is at most ``C_mrg + L + 2*N + Lb + D + 8*L``, and
-once the other runs' regions have filled, each further record of the
-dominant run adds exactly 2 cycles. Above ``L_max`` the PE waits for data
-and no cycle count is specified.
+depends on the data. The bound is ``C_mrg + L + 2*N + Lb + D + 8*L``, and
+each further record of a run that supplies every output adds exactly 2
+cycles. The testbench holds every uneven MERGE that it runs to the bound,
+among them runs whose key ranges follow one another, at ``L`` of 1 and of
+``L_max``. The bound does not hold for all data. At ``L`` of 1 and 2,
+output that changes run every few records took up to 18 cycles more in the
+probe of ``scripts/merge_probe.sh``, because the PE chooses each burst
+before it knows the keys (Section 3.4). Above ``L_max`` the PE waits for
+data and no cycle count is specified.
 
 5.1 Pipeline latencies
 ----------------------

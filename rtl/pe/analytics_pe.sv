@@ -110,6 +110,9 @@ module analytics_pe #(
   logic         merge_load;
   logic [255:0] merge_data;
   logic         merge_done;
+  logic         merge_order_valid;
+  logic [3:0][3:0] merge_order_ahead;
+  logic [3:0]   merge_taken;
 
   // Chains are stitched after placement
   assign scan_out = 8'd0;
@@ -213,6 +216,10 @@ module analytics_pe #(
     .take             (read_take),
     .release_valid    (release_valid),
     .release_run      (release_run),
+    .beat_received    (rddata_valid),
+    .order_valid      (merge_order_valid),
+    .order_ahead      (merge_order_ahead),
+    .taken            (merge_taken),
     .rdreq_valid      (rdreq_valid),
     .rdreq_addr       (rdreq_addr),
     .rdreq_beats      (rdreq_beats),
@@ -308,6 +315,9 @@ module analytics_pe #(
     .record_valid   (record_valid),
     .record_run     (record_run),
     .consume        (merge_consume),
+    .order_valid    (merge_order_valid),
+    .order_ahead    (merge_order_ahead),
+    .taken          (merge_taken),
     .room_next      (room_next),
     .result_load    (merge_load),
     .result_data    (merge_data),

@@ -18,6 +18,11 @@ module pe_merge (
   input  logic [1:0]   record_run,
   output logic         consume,
 
+  // order of the heads, and the run of each record taken, for the reads
+  output logic         order_valid,
+  output logic [3:0][3:0] order_ahead,
+  output logic [3:0]   taken,
+
   input  logic         room_next,
   output logic         result_load,
   output logic [255:0] result_data,
@@ -121,6 +126,22 @@ module pe_merge (
   end
 
   assign result_load = second_cycle && winner_valid_q;
+  assign taken       = result_load ? winner_q : 4'd0;
+
+  // The heads' order, registered for the read requests
+  always_ff @(posedge clk) begin
+    if (reset_active || start) begin
+      order_valid <= 1'b0;
+    end else begin
+      order_valid <= !stall && !all_finished;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int run = 0; run < 4; run++) begin
+      order_ahead[run] <= wins_over[run];
+    end
+  end
   assign done        = all_finished;
 
   // Head reload in the second cycle
