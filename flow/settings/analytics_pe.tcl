@@ -165,7 +165,7 @@ set clock_cluster_size     20
 set clock_cluster_diameter 40
 set clock_ndr              root_only
 
-# Port registers must stand within 30 ps of the mean arrival
+# Bound on the skew that the tree builder spends on timing, in ps
 set clock_max_skew         25
 
 # The tree's slew aim at the registers, 37.5 ps at SS unscaled, is scaled
