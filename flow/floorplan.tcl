@@ -148,6 +148,26 @@ if {$level eq "partition"} {
                                $pin_centre] $file_y R0
         set x [expr {$x + $pair_width + $read_buffer_pair_space}]
     }
+
+    # The files' M4 supply stripes start 48 nm inside the pin edge, under
+    # the M5 track on the inner side of the pin column. A via on that track
+    # breaks the stripes' spacing and the router cannot mend it, so the
+    # strip is closed to vias and pins are reached from the channel side.
+    set via_layer [[ord::get_db_tech] findLayer $read_buffer_via_keepout_layer]
+    foreach file $files {
+        set box [$file getBBox]
+        lassign $read_buffer_via_keepout near far
+        set near [expr {round($near * [dbu])}]
+        set far  [expr {round($far * [dbu])}]
+        if {[$file getOrient] eq "R0"} {
+            set x1 [expr {[$box xMin] + $near}]
+            set x2 [expr {[$box xMin] + $far}]
+        } else {
+            set x1 [expr {[$box xMax] - $far}]
+            set x2 [expr {[$box xMax] - $near}]
+        }
+        odb::dbObstruction_create [ord::get_db_block] $via_layer $x1 [$box yMin] $x2 [$box yMax]
+    }
 }
 check_macros
 
@@ -238,6 +258,17 @@ proc fill_tap_gaps {master reach} {
 }
 fill_tap_gaps [[ord::get_db] findMaster $tap_cell] $tap_reach
 mark_cells tap
+
+# Band under the partitions' pins, kept free of cells beyond the halo
+if {$level ne "partition" && [info exists block_band_keepout]} {
+    foreach inst [macros_of [lindex $block_masters 0]] {
+        set box [$inst getBBox]
+        set top [expr {[$box yMin] - round($macro_halo * [dbu])}]
+        set blockage [odb::dbBlockage_create [ord::get_db_block] [$box xMin] \
+                          [expr {$top - round($block_band_keepout * [dbu])}] [$box xMax] $top]
+        $blockage setSoft
+    }
+}
 
 # ---------------------------------------------------------------------------
 # Pins

@@ -39,11 +39,20 @@ set read_buffer_pair_space 10.0
 set read_buffer_pin_track  {0.048 0.012}
 set read_buffer_pin        {wdata_in[0]}
 
+# No M4 to M5 via from the pin column's inner edge to 120 nm inside
+set read_buffer_via_keepout_layer V4
+set read_buffer_via_keepout       {0.024 0.120}
+
 set pin_channel_floor 8.0
 
 # Keep-out of 8 rows, so that fewer cells crowd the register files' pin
 # channels and the band under the partitions' pins, where the routes meet
 set macro_halo       2.16
+
+# Two rows more under each partition, kept from the placer's first
+# spreading only. With 8 rows the global route left one edge one track
+# over M2's capacity in the band, at a new place in each of three runs.
+set block_band_keepout 0.54
 
 set tap_cell         TAPCELL_ASAP7_75t_R
 # The kit's rule as sign-off checks it: every cell within 30 um of a tap
