@@ -56,6 +56,29 @@ if {$corner eq "ss"} {
 puts $handle [format "hold WNS %.1f ps, TNS %.1f ps" \
                   [expr {[sta::worst_slack_cmd min] * 1e12}] \
                   [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+
+# Worst slack of the paths between two clocks (ps, the SDC's unit), for the
+# skew that the chip may leave between their pins
+set clocks [all_clocks]
+foreach launch $clocks {
+    foreach capture $clocks {
+        if {$launch eq $capture} {
+            continue
+        }
+        set slacks {}
+        foreach delay {max min} {
+            set paths [find_timing_paths -from $launch -to $capture -path_delay $delay \
+                           -group_path_count 1 -endpoint_path_count 1]
+            if {[llength $paths] == 0} {
+                lappend slacks none
+            } else {
+                lappend slacks [format %.1f [get_property [lindex $paths 0] slack]]
+            }
+        }
+        puts $handle [format "crossing %s to %s: setup %s ps, hold %s ps" \
+                          [get_name $launch] [get_name $capture] {*}$slacks]
+    }
+}
 close $handle
 if {$corner eq "ss"} {
     report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} \
