@@ -62,11 +62,11 @@ after its first call (six calls in top-route-2), and the equivalence check
 of the final netlist passed. A second ``make`` from the committed settings
 wrote the same final DEF and GDS. The flow's own figures are listed below.
 
-=========================  ===============  ===============
-Figure (flow's extraction) top-route-2      top-route-3
-=========================  ===============  ===============
-Placed setup, ideal clock  -14.3 ps         -10.0 ps
-Final setup at SS          +21.4 ps         +14.9 ps
-Final hold at FF           +12.1 ps         +12.1 ps
-Router calls, markers      6, 0             1, 0
-=========================  ===============  ===============
+==========================  ===============  ===============
+Figure (flow's extraction)  top-route-2      top-route-3
+==========================  ===============  ===============
+Placed setup, ideal clock   -14.3 ps         -10.0 ps
+Final setup at SS           +21.4 ps         +14.9 ps
+Final hold at FF            +12.1 ps         +12.1 ps
+Router calls, markers       6, 0             1, 0
+==========================  ===============  ===============
