@@ -709,9 +709,9 @@ class Netlist:
             if driver_inst == "PIN":
                 return "PIN", driver_pin, inversions
             master = self.master(driver_inst)
-            if not re.match(r"(BUF|INV|HB)", master):
+            if not re.match(r"(BUF|INV|CKINV|HB)", master):
                 return driver_inst, driver_pin, inversions
-            inversions += master.startswith("INV")
+            inversions += master.startswith(("INV", "CKINV"))
             net = self.net_of.get((driver_inst, "A"))
         raise CheckError(f"buffer chain behind {inst}/{pin} is over 64 deep")
 
@@ -805,9 +805,9 @@ def scan_out_source(netlist, port):
         if net not in netlist.driver:
             return None, None, inversions
         inst, driver_pin = netlist.driver[net]
-        if inst == "PIN" or not re.match(r"(BUF|INV|HB)", netlist.master(inst)):
+        if inst == "PIN" or not re.match(r"(BUF|INV|CKINV|HB)", netlist.master(inst)):
             return inst, driver_pin, inversions
-        inversions += netlist.master(inst).startswith("INV")
+        inversions += netlist.master(inst).startswith(("INV", "CKINV"))
         net = netlist.net_of.get((inst, "A"))
     raise CheckError(f"buffer chain before {port} is over 64 deep")
 
