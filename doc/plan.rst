@@ -207,11 +207,11 @@ burst only when the beats still owed arrive within the latency of the
 task's first burst. Each choice is then made as late as the bus allows.
 The choice is made as follows:
 
-* Once the merge has taken four records, the burst goes to the run that
-  holds the fewest records ahead of the merge among the runs of those
-  four, in requested and not yet merged records.
-* Before that, the burst goes to the run whose head is lowest, or
-  round-robin while the merge has not yet ordered its four heads.
+* Once the merge has taken four records, the burst goes round-robin among
+  the runs of the last four records taken that can take one, a run being
+  able to take a burst while it has records left and room in its region.
+* Before that, the burst goes to the run whose head won the merge's last
+  compare if that run can take one, and round-robin otherwise.
 * While the first burst's latency is under 16 cycles, these later bursts
   are one beat long, so that a burst for a run that is not needed costs
   the merge 4 cycles and not 16.
@@ -289,11 +289,13 @@ depends on the data. The bound is ``C_mrg + L + 2*N + Lb + D + 8*L``, and
 each further record of a run that supplies every output adds exactly 2
 cycles. The testbench holds every uneven MERGE that it runs to the bound,
 among them runs whose key ranges follow one another, at ``L`` of 1 and of
-``L_max``. The bound does not hold for all data. At ``L`` of 1 and 2,
-output that changes run every few records took up to 18 cycles more in the
-probe of ``scripts/merge_probe.sh``, because the PE chooses each burst
-before it knows the keys (Section 3.4). Above ``L_max`` the PE waits for
-data and no cycle count is specified.
+``L_max``. The bound does not hold for all data, because the PE chooses
+each burst before it knows the keys (Section 3.4). In the probe of
+``scripts/merge_probe.sh`` (160 data sets, 20 at each of eight latencies),
+output that changes run every few records took up to 70 cycles more at
+``L`` = 1, 22 at ``L`` = 2, 44 at ``L`` = 5 and 58 at ``L`` = 10, and no
+task was above the bound from ``L`` = 20 up. Above ``L_max`` the PE waits
+for data and no cycle count is specified.
 
 5.1 Pipeline latencies
 ----------------------

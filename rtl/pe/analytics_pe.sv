@@ -111,7 +111,7 @@ module analytics_pe #(
   logic [255:0] merge_data;
   logic         merge_done;
   logic         merge_order_valid;
-  logic [3:0][3:0] merge_order_ahead;
+  logic [3:0]   merge_head_lowest;
   logic [3:0]   merge_taken;
 
   // Chains are stitched after placement
@@ -218,7 +218,7 @@ module analytics_pe #(
     .release_run      (release_run),
     .beat_received    (rddata_valid),
     .order_valid      (merge_order_valid),
-    .order_ahead      (merge_order_ahead),
+    .head_lowest      (merge_head_lowest),
     .taken            (merge_taken),
     .rdreq_valid      (rdreq_valid),
     .rdreq_addr       (rdreq_addr),
@@ -316,7 +316,7 @@ module analytics_pe #(
     .record_run     (record_run),
     .consume        (merge_consume),
     .order_valid    (merge_order_valid),
-    .order_ahead    (merge_order_ahead),
+    .head_lowest    (merge_head_lowest),
     .taken          (merge_taken),
     .room_next      (room_next),
     .result_load    (merge_load),

@@ -18,9 +18,9 @@ module pe_merge (
   input  logic [1:0]   record_run,
   output logic         consume,
 
-  // order of the heads, and the run of each record taken, for the reads
+  // heads compared, last winner and run of each record taken, for the reads
   output logic         order_valid,
-  output logic [3:0][3:0] order_ahead,
+  output logic [3:0]   head_lowest,
   output logic [3:0]   taken,
 
   input  logic         room_next,
@@ -127,19 +127,14 @@ module pe_merge (
 
   assign result_load = second_cycle && winner_valid_q;
   assign taken       = result_load ? winner_q : 4'd0;
+  assign head_lowest = winner_q;
 
-  // The heads' order, registered for the read requests
+  // Every head present, registered for the read requests
   always_ff @(posedge clk) begin
     if (reset_active || start) begin
       order_valid <= 1'b0;
     end else begin
       order_valid <= !stall && !all_finished;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int run = 0; run < 4; run++) begin
-      order_ahead[run] <= wins_over[run];
     end
   end
   assign done        = all_finished;

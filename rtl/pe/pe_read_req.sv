@@ -19,10 +19,10 @@ module pe_read_req (
   input  logic         release_valid,
   input  logic [1:0]   release_run,
 
-  // beats received, and the merge's order of the run heads
+  // beats received, and the merge's last winner and records taken
   input  logic         beat_received,
   input  logic         order_valid,
-  input  logic [3:0][3:0] order_ahead,
+  input  logic [3:0]   head_lowest,
   input  logic [3:0]   taken,
 
   output logic         rdreq_valid,
@@ -43,8 +43,9 @@ module pe_read_req (
   logic        informed_q;
   logic        timing_q;
   logic        beat_seen_q;
-  logic [7:0]  latency_q;
-  logic [6:0]  owed_q;
+  logic [8:0]  margin_q;
+  logic [3:0]  early_q;
+  logic        long_latency_q;
 
   logic [4:0]  burst_limit;
   logic [8:0]  capacity;
@@ -64,29 +65,27 @@ module pe_read_req (
   logic [4:0]  chosen_records;
   logic [4:0]  chosen_beats;
   logic [3:0]  unrequested;
-  logic [3:0]  rotation_mask;
-  logic        short_burst;
+  logic        short_q;
+  logic [4:0]  first_limit;
   logic [3:0]  active;
   logic        history_full;
   logic [1:0]  history_q [4];
   logic [2:0]  history_count_q;
-  logic [7:0]  held_q [4];
-  logic [3:0]  fewest_pick;
-  logic [3:0]  lowest_pick;
+  logic [3:0]  active_pick;
   logic [1:0]  rotation_run;
   logic [1:0]  merge_run;
-  logic [9:0]  queued_cycles;
   logic        due;
+  logic        measuring;
   logic        data_ready;
 
-  assign burst_limit = merge_mode ? 5'd8 : 5'd16;
+  assign burst_limit = !merge_mode ? 5'd16 : short_q ? 5'd2 : 5'd8;
+  assign first_limit = merge_mode ? 5'd8 : 5'd16;
   assign capacity    = merge_mode ? 9'd64 : 9'd256;
   assign query_beats = (5'(qcount) + 5'd1) >> 1;
 
   // Round robin from the run after the last one served
-  assign rotation_mask = (merge_mode && unrequested != 4'd0) ? unrequested : eligible_q;
-  assign doubled       = {rotation_mask, rotation_mask};
-  assign rotated       = doubled >> (last_run_q + 2'd1);
+  assign doubled = {eligible_q, eligible_q};
+  assign rotated = doubled >> (last_run_q + 2'd1);
 
   always_comb begin
     offset = 2'd0;
@@ -105,16 +104,15 @@ module pe_read_req (
   // the merge needs every head. After that a burst is asked for only when
   // the beats still owed arrive within the first burst's latency, so that
   // each choice is made as late as the bus allows. Once the merge has taken
-  // four records, the burst goes to the run holding the fewest records of
-  // those among the four. Before that it goes to the run with the lowest
-  // head, or round robin while the merge has no heads to order. Below a
+  // four records, the burst goes round robin among the runs of those four.
+  // Before that it goes to the run whose head won the merge's last compare,
+  // and round robin while the merge has not compared its heads. Below a
   // latency of 16 cycles bursts after the first are one beat long, so that
   // a wrong choice costs 4 cycles, not 16.
-  assign unrequested   = eligible_q & ~requested_q;
-  assign queued_cycles = {1'b0, owed_q, 2'b00};
-  assign due           = queued_cycles <= {2'b00, latency_q};
-  assign short_burst   = merge_mode && unrequested == 4'd0 && latency_q < 8'd16;
-  assign history_full  = history_count_q == 3'd4;
+  assign unrequested  = eligible_q & ~requested_q;
+  assign due          = !margin_q[8];
+  assign history_full = history_count_q == 3'd4;
+  assign measuring    = (timing_q || data_fire) && !beat_seen_q && !beat_received;
 
   // runs taken among the last four records
   always_comb begin
@@ -128,39 +126,32 @@ module pe_read_req (
     end
   end
 
-  // fewest held among the active runs, and the lowest head
+  // round robin among the active runs
   always_comb begin
     for (int run = 0; run < 4; run++) begin
-      fewest_pick[run] = eligible_q[run] && active[run] && history_full;
-      lowest_pick[run] = eligible_q[run];
+      active_pick[run] = eligible_q[run] && active[run] && history_full;
       for (int other = 0; other < 4; other++) begin
-        if (other != run && eligible_q[other]) begin
-          if (active[other]
-              && (held_q[other] < held_q[run]
-                  || (held_q[other] == held_q[run]
-                      && 2'(other - last_run_q - 1) < 2'(run - last_run_q - 1)))) begin
-            fewest_pick[run] = 1'b0;
-          end
-          if (!order_ahead[run][other]) begin
-            lowest_pick[run] = 1'b0;
-          end
+        if (other != run && eligible_q[other] && active[other]
+            && 2'(other - last_run_q - 1) < 2'(run - last_run_q - 1)) begin
+          active_pick[run] = 1'b0;
         end
       end
     end
   end
 
+  // the merge's last winner if it is eligible, else round robin
   always_comb begin
-    merge_run = 2'd0;
+    merge_run = rotation_run;
     for (int run = 3; run >= 0; run--) begin
-      if ((fewest_pick != 4'd0) ? fewest_pick[run] : lowest_pick[run]) begin
+      if ((active_pick != 4'd0) ? active_pick[run] : (head_lowest[run] && eligible_q[run])) begin
         merge_run = 2'(run);
       end
     end
   end
 
   assign chosen_run     = (merge_mode && unrequested == 4'd0 && informed_q) ? merge_run : rotation_run;
-  assign chosen_records = (short_burst && burst_records_q[chosen_run] > 5'd2) ? 5'd2
-                                                                              : burst_records_q[chosen_run];
+
+  assign chosen_records = burst_records_q[chosen_run];
   assign chosen_beats   = (chosen_records + 5'd1) >> 1;
 
   // Eligibility and burst sizes are registered from the state of the cycle
@@ -176,9 +167,9 @@ module pe_read_req (
     assign start_records[run]  = (merge_mode || run == 0) ? count[24*run +: 24] : 24'd0;
     assign served[run]         = data_fire && (chosen_run == 2'(run));
     assign released[run]       = release_valid && (release_run == 2'(run));
-    assign records_next[run]   = served[run] ? records_left_q[run] - 24'(chosen_records)
+    assign records_next[run]   = served[run] ? records_left_q[run] - 24'(burst_records_q[run])
                                              : records_left_q[run];
-    assign reserved_grown[run] = reserved_q[run] + 9'(served[run] ? chosen_records : 5'd0);
+    assign reserved_grown[run] = reserved_q[run] + 9'(burst_records_q[run]);
 
     always_comb begin
       case ({served[run], released[run]})
@@ -233,13 +224,14 @@ module pe_read_req (
       informed_q      <= 1'b0;
       timing_q        <= 1'b0;
       beat_seen_q     <= 1'b0;
-      latency_q       <= 8'd0;
-      owed_q          <= 7'd0;
+      margin_q        <= 9'd0;
+      early_q         <= 4'd0;
+      long_latency_q  <= 1'b0;
       history_count_q <= 3'd0;
-      for (int run = 0; run < 4; run++) begin
-        held_q[run] <= 8'd0;
-      end
+      short_q         <= 1'b0;
     end else begin
+      short_q <= unrequested == 4'd0 && !long_latency_q;
+
       if (order_valid) begin
         informed_q <= 1'b1;
       end
@@ -252,15 +244,16 @@ module pe_read_req (
       if (beat_received) begin
         beat_seen_q <= 1'b1;
       end
-      if ((timing_q || data_fire) && !beat_seen_q && !beat_received && latency_q != 8'hff) begin
-        latency_q <= latency_q + 8'd1;
+      if (measuring && early_q != 4'hf) begin
+        early_q <= early_q + 4'd1;
+      end
+      if (measuring && early_q == 4'hf) begin
+        long_latency_q <= 1'b1;
       end
 
-      owed_q <= owed_q + (data_fire ? 7'(chosen_beats) : 7'd0) - 7'(beat_received);
-
-      for (int run = 0; run < 4; run++) begin
-        held_q[run] <= held_q[run] + (served[run] ? 8'(chosen_records) : 8'd0) - 8'(taken[run]);
-      end
+      // the read latency less the cycles of beats still owed
+      margin_q <= margin_q + (measuring ? 9'd1 : 9'd0) + (beat_received ? 9'd4 : 9'd0)
+                - (data_fire ? 9'({chosen_beats, 2'b00}) : 9'd0);
 
       // runs of the last four records taken
       if (taken != 4'd0) begin
@@ -279,7 +272,7 @@ module pe_read_req (
   always_ff @(posedge clk) begin
     for (int run = 0; run < 4; run++) begin
       if (start) begin
-        burst_records_q[run] <= (start_records[run] > 24'(burst_limit)) ? burst_limit
+        burst_records_q[run] <= (start_records[run] > 24'(first_limit)) ? first_limit
                                                                         : start_records[run][4:0];
       end else begin
         burst_records_q[run] <= (records_left_q[run] > 24'(burst_limit)) ? burst_limit
