@@ -32,7 +32,7 @@ CI_STAGE := detail_place
 # can start from an earlier one (make place-top PE_ABSTRACT_FROM=detail_place)
 PE_ABSTRACT_FROM := final
 
-.PHONY: clock-report all tech synth-pe synth-top place-pe place-top abstract-pe abstract-top equiv-pe pictures \
+.PHONY: merge-probe clock-report all tech synth-pe synth-top place-pe place-top abstract-pe abstract-top equiv-pe pictures \
         equiv-pe-placed equiv-top ci ci-flow ci-function-pe ci-function-top ci-early-pe \
         ci-early-top ci-floorplan signoff clean design-files FORCE \
         checks xcheck scan-shift-pe scan-shift-top vt-share gated-share withdrawn flat-timing \
@@ -331,6 +331,10 @@ cycle-counts:
 # Lines held at a write stall in the bench's reorder run
 stall-lines:
 	scripts/check_stall_lines.sh build/checks/stall_lines
+
+# Uneven MERGE counts against the plan's bound, outside checks and CI
+merge-probe:
+	scripts/merge_probe.sh build/checks/merge_probe
 
 # The top's ports with its root clock gate and with the gate held open
 root-gate:
