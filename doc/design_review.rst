@@ -488,3 +488,77 @@ a trial of run recovery-5.
      - A net split again gets buffers of new names. The release layouts
        are unchanged by it (no net there is split twice).
      - recovery-5, release-4
+
+6. Defects found in release 1.1
+===============================
+
+Two defects were found at the engine's ports in release 1.1, and two
+figures of the integration notes did not hold. The layout of the mended
+RTL met two routing faults of its own. Release 1.2 carries the fixes,
+which are listed below in the same form as Section 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 40 17
+
+   * - Id
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Run
+   * - D1
+     - *Tasks of 64 lines complete early.* The completion tracker took a
+       task to have written nothing when its six-bit line count came back
+       to the last end marker's, so a SUM of 127 distinct keys (64 lines)
+       completed 30 cycles before its last write responses, reported OK
+       for an SLVERR on its last write and passed the error to the next
+       task on its PE.
+     - major
+     - A flag per PE records that a line was allocated since the last
+       end marker. The other six-bit distances hold, because at most 31
+       writes of a PE wait for responses and 4 lines wait in its buffer.
+     - cycles run (tasks of 64 to 192 lines, errors on the last write),
+       release-6
+   * - D2
+     - *MERGE reads runs it does not take.* Round-robin among the runs with
+       room let the runs that the merge was not taking fill their regions
+       first. Four runs of 60 records whose key ranges follow one another
+       took 845 cycles at ``L`` = 1 against the bound of 565.
+     - major
+     - Reads by the merge's demand (implementation plan, Section 3.4): 561
+       cycles in that case, every isolated count unchanged. In the MERGE
+       probe 35 of 160 data sets at ``L`` of 10 and less still stand above
+       the bound, by up to 70 cycles (implementation plan, Section 5). A
+       first form, which chose by the records that each run held, kept 20
+       of them above the bound, by up to 18 cycles, but its cells made the
+       partition's die 17,197 um2 against the goal of 17,100 (run
+       release-5).
+     - cycles run (runs that follow one another at ``L`` = 1 and 80),
+       MERGE probe, release-5, release-6
+   * - D3
+     - *Clock figures of the integration notes.* The port registers of
+       ``clk`` were given as within 25 ps of their mean, where sign-off
+       read 40.9 ps, the ``ctrl_clk`` figure named no run, and the skew
+       that the crossings tolerate was not given.
+     - minor
+     - The notes give sign-off's figures of the new layout and the skew
+       window from the hand-off timing reports' crossing slacks.
+     - release-6
+   * - D4
+     - *One edge over capacity under the partitions.* On the new netlist
+       the top's global route left one M2 edge one track over capacity in
+       the band under the partitions, at a new place in each of three
+       runs with M2 cuts of 15, 13 and 12%.
+     - major
+     - Two more rows under each partition are kept from the placer's
+       first spreading. The route ends with no overflow.
+     - release-5, release-6
+   * - D5
+     - *Via over a register file's supply stripes.* Two trial layouts
+       stopped with 3 router markers at a register file's pin: a via on
+       the M5 track inside the pin column, 48 nm from the file's M4
+       supply stripes.
+     - major
+     - No M4 to M5 via in the strip from 24 to 120 nm inside the pin
+       edge. The route ends with no marker.
+     - release-5, release-6
