@@ -166,7 +166,10 @@ set clock_layers     M4-M7
 set tie_cells        {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L}
 set tie_fanout       8
 set tie_span         10
-set place_density    0.60
+# The strip's routes meet under the partitions' pins. There the global
+# route of this netlist left one edge a track over capacity at 0.60 and at
+# 0.55, and none at 0.57.
+set place_density    0.57
 set port_buffer      BUFx2_ASAP7_75t_R
 # Output ports drive the specification's 4 fF load
 set output_port_buffer BUFx2_ASAP7_75t_R
