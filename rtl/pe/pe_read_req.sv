@@ -76,6 +76,11 @@ module pe_read_req (
   logic [1:0]  merge_run;
   logic        due;
   logic        measuring;
+  logic        timing;
+  logic        beat_q;
+  logic        first_beat_q;
+  logic [8:0]  margin_late;
+  logic [8:0]  margin_now;
   logic        data_ready;
 
   assign burst_limit = !merge_mode ? 5'd16 : short_q ? 5'd2 : 5'd8;
@@ -110,9 +115,12 @@ module pe_read_req (
   // latency of 16 cycles bursts after the first are one beat long, so that
   // a wrong choice costs 4 cycles, not 16.
   assign unrequested  = eligible_q & ~requested_q;
-  assign due          = !margin_q[8];
+  assign due          = !margin_now[8];
   assign history_full = history_count_q == 3'd4;
-  assign measuring    = (timing_q || data_fire) && !beat_seen_q && !beat_received;
+  assign timing      = (timing_q || data_fire) && !beat_seen_q;
+  assign measuring   = timing && !beat_received;
+  assign margin_late = beat_q ? (first_beat_q ? 9'd3 : 9'd4) : 9'd0;
+  assign margin_now  = margin_q + margin_late;
 
   // runs taken among the last four records
   always_comb begin
@@ -217,6 +225,13 @@ module pe_read_req (
     end
   end
 
+  // The beat port comes late in the cycle, so a beat joins the margin a
+  // cycle on; until then it is added where the margin is read
+  always_ff @(posedge clk) begin
+    beat_q       <= beat_received && !reset_active;
+    first_beat_q <= beat_received && timing;
+  end
+
   // MERGE demand
   always_ff @(posedge clk) begin
     if (reset_active || start || !merge_mode) begin
@@ -252,8 +267,7 @@ module pe_read_req (
       end
 
       // the read latency less the cycles of beats still owed
-      margin_q <= margin_q + (measuring ? 9'd1 : 9'd0) + (beat_received ? 9'd4 : 9'd0)
-                - (data_fire ? 9'({chosen_beats, 2'b00}) : 9'd0);
+      margin_q <= margin_now + (timing ? 9'd1 : 9'd0) - (data_fire ? 9'({chosen_beats, 2'b00}) : 9'd0);
 
       // runs of the last four records taken
       if (taken != 4'd0) begin
