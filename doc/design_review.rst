@@ -506,7 +506,7 @@ which are listed below in the same form as Section 5.
      - Severity
      - Fix
      - Run
-   * - D1
+   * - E1
      - *Tasks of 64 lines complete early.* The completion tracker took a
        task to have written nothing when its six-bit line count came back
        to the last end marker's, so a SUM of 127 distinct keys (64 lines)
@@ -518,8 +518,8 @@ which are listed below in the same form as Section 5.
        end marker. The other six-bit distances hold, because at most 31
        writes of a PE wait for responses and 4 lines wait in its buffer.
      - cycles run (tasks of 64 to 192 lines, errors on the last write),
-       release-6
-   * - D2
+       release-7
+   * - E2
      - *MERGE reads runs it does not take.* Round-robin among the runs with
        room let the runs that the merge was not taking fill their regions
        first. Four runs of 60 records whose key ranges follow one another
@@ -534,8 +534,8 @@ which are listed below in the same form as Section 5.
        partition's die 17,197 um2 against the goal of 17,100 (run
        release-5).
      - cycles run (runs that follow one another at ``L`` = 1 and 80),
-       MERGE probe, release-5, release-6
-   * - D3
+       MERGE probe, release-5 to release-7
+   * - E3
      - *Clock figures of the integration notes.* The port registers of
        ``clk`` were given as within 25 ps of their mean, where sign-off
        read 40.9 ps, the ``ctrl_clk`` figure named no run, and the skew
@@ -543,8 +543,8 @@ which are listed below in the same form as Section 5.
      - minor
      - The notes give sign-off's figures of the new layout and the skew
        window from the hand-off timing reports' crossing slacks.
-     - release-6
-   * - D4
+     - release-7
+   * - E4
      - *One edge over capacity under the partitions.* On the new netlist
        the top's global route left one M2 edge one track over capacity in
        the band under the partitions, at a new place in each of three
@@ -552,8 +552,8 @@ which are listed below in the same form as Section 5.
      - major
      - Two more rows under each partition are kept from the placer's
        first spreading. The route ends with no overflow.
-     - release-5, release-6
-   * - D5
+     - release-5 to release-7
+   * - E5
      - *Via over a register file's supply stripes.* Two trial layouts
        stopped with 3 router markers at a register file's pin: a via on
        the M5 track inside the pin column, 48 nm from the file's M4
@@ -561,4 +561,4 @@ which are listed below in the same form as Section 5.
      - major
      - No M4 to M5 via in the strip from 24 to 120 nm inside the pin
        edge. The route ends with no marker.
-     - release-5, release-6
+     - release-5 to release-7
