@@ -531,6 +531,39 @@ the stage does not give.
      - 0
      - 0
      - \-
+   * - release-5
+     - ae55681
+     - PE, top
+     - clean checkout: partition sign-off failed on its die goal (17,197
+       um2); stopped
+     - +25.6
+     - 0
+     - \-
+     - 0
+     - 0
+     - \-
+   * - release-6
+     - ec57aab, cb83d0d
+     - PE, top
+     - clean checkout: partition SIGNOFF PASS; top global route stopped on
+       one edge, continued at cb83d0d and stopped in the top's sign-off
+     - +55.7
+     - 0
+     - +7.0
+     - 1, then 0
+     - 0
+     - \-
+   * - release-7
+     - b3752ea
+     - PE, top
+     - clean checkout: both levels, sign-off (partition PASS, top FAIL on
+       three goals), checks, hand-off
+     - +57.0
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - \-
 
 The records of these runs follow in this folder, one file a run;
 top-signoff-2 is recorded with top-signoff-1, pe-signoff-3 and pe-signoff-4
@@ -538,7 +571,7 @@ with pe-signoff-2, top-route-3 with top-signoff-3, pe-signoff-6 and checks-1 wit
 top-signoff-4, every run from pe-signoff-7 to top-signoff-5 with
 top-signoff-6, and every run from top-route-9 to bench-5 with
 top-route-10. Runs rebuild-1, release-1, recovery-1 to -5 and release-2
-to -4 have records of their own. The recovery runs are families of variants,
+to -4 have records of their own, and release-5 to -7 share one. The recovery runs are families of variants,
 each built in a folder of its own from the working trees that led to the
 commit named. Their rows give the kept variant's figures at its last
 stage, but for recovery-2, whose row gives the global route of its
@@ -558,9 +591,12 @@ its variant A, the one that was taken to sign-off's power check first.
 Release    Commit       Built from          Runs
 =========  ===========  ==================  ==========================================
 1.0        16a6055      63bd93f             rebuild-1, release-1 (tag ``v1.0``)
-1.1        see README   2a02aa1             release-4 (tag ``v1.1``); release-2
+1.1        8aec568      2a02aa1             release-4 (tag ``v1.1``); release-2
                                             (aab543c) and release-3 (d6ef53c)
                                             were earlier builds
+1.2        see README   b3752ea             release-7; release-5 (ae55681) and
+                                            release-6 (ec57aab, cb83d0d)
+                                            stopped
 =========  ===========  ==================  ==========================================
 
 A tag made in an earlier session was not seen on the landed branch, so
