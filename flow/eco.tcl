@@ -138,6 +138,8 @@ if {[info exists port_skew_aim]} {
             set input [[$buffer findITerm A] getNet]
             dict set touched [$input getName] $input
             puts "port registers: [$buffer getName] left without loads, taken out"
+            # An earlier move of this pass may have named the net as touched
+            dict unset touched [$old_net getName]
             odb::dbInst_destroy $buffer
             odb::dbNet_destroy $old_net
         }
