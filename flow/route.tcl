@@ -33,8 +33,10 @@ proc overflow_count {} {
     return $count
 }
 
+# Up to 100 rounds against overflow, without the router's early end,
+# which stops once two rounds gain next to nothing and may leave an edge
 file delete $reports/route.congestion.rpt
-global_route -congestion_report_file $reports/route.congestion.rpt -verbose
+global_route -congestion_report_file $reports/route.congestion.rpt -verbose -congestion_iterations 100
 set first_overflow [overflow_count]
 
 estimate_parasitics -global_routing

@@ -17,8 +17,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFASRHQN* DHLx* DLL
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# Die width over height
-set die_aspect       2.0
+# Die width over height. The width follows the partitions; at 1.95 the
+# partitions' south edge stays at y = 149.04 um, where it stood at 2.0 with
+# partitions 2.16 um lower, so the strip south of them keeps its height
+set die_aspect       1.95
 set core_margin      2.16
 set macro_grid_y     2.16
 set macro_grid_x     0.054
@@ -254,10 +256,14 @@ set hold_margin            10
 # The band under the partitions' pins is the tightest place. Above M2 the
 # global router keeps its full capacity, which detailed routing fills. On
 # M2, where the cells' pins are, a cut of 20% left two overflowed edges at
-# a partition's corner once the band held fewer cells; 15% leaves none.
+# a partition's corner once the band held fewer cells. At 15% the narrower
+# partitions' outline left one edge a track over the cut capacity, with
+# free tracks on it (GRT-9010), on the distribution bus's buffer chains
+# under the partitions' pins; at 12% the route has none, and detailed
+# routing ended without a marker.
 #                          layers  capacity cut
 set route_layer_adjustments {
-                           M2      0.15
+                           M2      0.12
                            M3-M7   0.00
 }
 

@@ -18,9 +18,15 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFASRHQN* DHLx* DLL
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# Core from the netlist: cells and macros over the core, height over width
+# Core from the netlist: cells and macros over the core, height over width.
+# The height snaps to the 2.16 um macro grid and the width follows it, so
+# a near-square aspect takes whichever grid step lies nearer. The top's
+# width is four partitions wide, and its die goal leaves the partition
+# about 131.5 um: at 1.0 the height snapped down and the die came out
+# 131.706 um wide; at 1.02 it snaps up, and the die is 129.546 x 131.760 um
+# for the same area.
 set core_utilization 0.53
-set core_aspect      1.0
+set core_aspect      1.02
 
 # Core edge to die edge; 2.16 um is 8 rows and 45 M4 tracks, so macros
 # flush with the core stay on the M4 pin grid
