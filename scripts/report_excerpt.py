@@ -13,6 +13,9 @@ A report without checks or a verdict stops it.
 import json
 import sys
 
+# A reason that names a path above the project's folder is not copied
+OUTSIDE = "(its reason names a folder outside the repository, and is left out)"
+
 STATUS = {"pass": "PASS", "fail": "FAIL", "n/a": "N/A", "open": "OPEN", "error": "ERROR"}
 
 
@@ -33,7 +36,8 @@ def main():
         if items:
             print(f"{status:<5} {name:<12} {passed} of {len(items)} items passed")
         else:
-            print(f"{status:<5} {name:<12} {'; '.join(check.get('notes', [])) or 'no items'}")
+            notes = [OUTSIDE if "../" in note else note for note in check.get("notes", [])]
+            print(f"{status:<5} {name:<12} {'; '.join(notes) or 'no items'}")
             continue
         for item in items:
             if item["status"] != "pass":
