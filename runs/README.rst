@@ -564,6 +564,28 @@ the stage does not give.
      - 0
      - 0
      - \-
+   * - recovery-6
+     - 43cafe5
+     - PE, top
+     - narrower partition outline, M2 cut 12%, tree variants; kept the
+       outline and the cut
+     - +11.9
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - \-
+   * - release-8
+     - 9a8d303
+     - PE, top
+     - clean checkout: both levels, sign-off (partition PASS, top OPEN on
+       two goals), checks, hand-off
+     - +20.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - \-
 
 The records of these runs follow in this folder, one file a run;
 top-signoff-2 is recorded with top-signoff-1, pe-signoff-3 and pe-signoff-4
@@ -577,7 +599,9 @@ commit named. Their rows give the kept variant's figures at its last
 stage, but for recovery-2, whose row gives the global route of its
 rejected variant without the placer's repair; recovery-4's row gives the
 flow's own reading of its ECO stage, and recovery-5's the final stage of
-its variant A, the one that was taken to sign-off's power check first.
+its variant A, the one that was taken to sign-off's power check first;
+recovery-6's row gives the flow's reading of the kept variant's final
+stage.
 
 .. [1] Both ran from the working tree before its commit, with the flow
    of f9eeab3 and the memory-gate search of 85e39c0: top-route-4 on the
@@ -594,9 +618,10 @@ Release    Commit       Built from          Runs
 1.1        8aec568      2a02aa1             release-4 (tag ``v1.1``); release-2
                                             (aab543c) and release-3 (d6ef53c)
                                             were earlier builds
-1.2        see README   b3752ea             release-7; release-5 (ae55681) and
+1.2        b5c6341      b3752ea             release-7; release-5 (ae55681) and
                                             release-6 (ec57aab, cb83d0d)
                                             stopped
+1.3        see README   9a8d303             release-8
 =========  ===========  ==================  ==========================================
 
 A tag made in an earlier session was not seen on the landed branch, so
