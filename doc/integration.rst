@@ -69,15 +69,15 @@ The hand-off views are listed below. ``<level>`` is ``analytics_engine`` or
 The timing reports come from the flow's own timer and read slightly
 differently from sign-off, whose figures are in the README. The engine's
 Liberty views give the clock tree path from ``clk`` at each corner; at SS,
-at the smallest input slew, it runs from 466 to 628 ps for ``clk`` and
-from 479 to 563 ps for ``ctrl_clk`` (run release-7).
+at the smallest input slew, it runs from 474 to 615 ps for ``clk`` and
+from 487 to 570 ps for ``ctrl_clk`` (run release-8).
 
 2. Outline and pins
 ===================
 
-The die is 561.546 x 280.800 um with the core 2.16 um inside it. The four
-partitions stand in one row along the north edge, each 131.706 x
-129.600 um. The buffer port (``m_axi_*``, ``clk``, ``rst_n``, 1,217 pins) lies
+The die is 552.906 x 282.960 um with the core 2.16 um inside it. The four
+partitions stand in one row along the north edge, each 129.546 x
+131.760 um, 10.13 um apart. The buffer port (``m_axi_*``, ``clk``, ``rst_n``, 1,217 pins) lies
 in the middle 50% of the south edge on M3 and M5. The control port, the
 interrupt, ``ctrl_clk``, ``ctrl_rst_n`` and the scan ports (218 pins) lie on
 the west edge below the partition row, on M4. Signals route on M2 to M7
@@ -111,7 +111,7 @@ boundary comes straight off the crossing paths' slack, so the chip's clock
 plan must hold it within the window below. The window is read from the
 worst setup and hold slack of the paths from each clock to the other in
 the hand-off timing reports (``timing/analytics_engine.func.ss.rpt`` and
-``.ff.rpt``, final layout, run release-7), with ``ctrl_clk`` arriving later
+``.ff.rpt``, final layout, run release-8), with ``ctrl_clk`` arriving later
 than ``clk`` counted positive.
 
 .. list-table::
@@ -124,24 +124,25 @@ than ``clk`` counted positive.
      - ``ctrl_clk`` may be late by
      - ``ctrl_clk`` may be early by
    * - SS
-     - 205.1 / 65.6 ps
-     - 197.3 / 63.6 ps
-     - 65.6 ps
-     - 63.6 ps
+     - 175.7 / 45.6 ps
+     - 78.7 / 96.7 ps
+     - 45.6 ps
+     - 96.7 ps
    * - FF
-     - 555.6 / 36.1 ps
-     - 579.4 / 12.3 ps
-     - 36.1 ps
-     - 12.3 ps
+     - 532.5 / 42.2 ps
+     - 551.1 / 13.2 ps
+     - 42.2 ps
+     - 13.2 ps
 
 A later ``ctrl_clk`` takes from the hold slack of the paths into
 ``ctrl_clk``, and an earlier one from the hold slack of the paths into
 ``clk``. Setup leaves more room in both directions. The chip must
-therefore keep ``ctrl_clk`` within 12.3 ps before and 36.1 ps after
+therefore keep ``ctrl_clk`` within 13.2 ps before and 42.2 ps after
 ``clk`` at the block's pins, the FF figures. Inside the block sign-off
-reads the port registers of ``clk`` within 16.3 ps of their mean arrival
-at SS, 12.6 ps at TT and 10.8 ps at FF, and those of ``ctrl_clk`` within
-8.8, 5.7 and 4.5 ps (run release-7, against sign-off's 50 ps).
+reads the port registers of ``clk`` within 9.7 ps of their mean arrival
+at SS, 13.2 ps at TT and 12.3 ps at FF, and those of ``ctrl_clk`` within
+14.5, 10.2 and 8.0 ps (run release-8, against sign-off's 50 ps for
+``clk`` and 100 ps for ``ctrl_clk``).
 
 ``rst_n`` is synchronous to ``clk`` and is also the buffer port's ARESETn.
 It must be held low for at least 16 ``clk`` cycles. ``ctrl_rst_n`` is
@@ -162,14 +163,14 @@ no clock control of its own for the idle state.
 The block's supply pins are its M9 straps, 1.6 um wide, a VDD and a VSS
 strap in every 10.8 um across the whole die. The chip's grid must join
 them from above. The specification allows 3% of static drop on each
-supply, with 3 mW for every active memory. Sign-off measured 1.30% on VDD
-and 1.28% on VSS inside the top, fed over its M9 pins with each partition
-at its own 25.53 mW, and 0.74% inside a partition from its own pins (run
-release-7). The chip's grid must therefore keep its own drop to the M9
-straps within 0.98% on VSS (0.99% on VDD), so that each sum stays within 3%.
-The block draws 166.8 mW in the bench's workload at TT; with the clock
-running and no task queued its standard cells draw 5.2% of their full-load
-power.
+supply, with 3 mW for every active memory. Sign-off measured 1.37% on VDD
+and 1.27% on VSS inside the top, fed over its M9 pins with each partition
+at its own 25.49 mW, and 0.53% on each supply inside a partition from its
+own pins (run release-8). The chip's grid must therefore keep its own drop
+to the M9 straps within 1.10% on VDD (1.20% on VSS), so that each sum
+stays within 3%. The block draws 166.0 mW in the bench's workload at TT;
+with the clock running and no task queued its standard cells draw 6.0% of
+their full-load power.
 
 6. Test
 =======
@@ -178,7 +179,7 @@ The block has full scan with 51 chains (``scan_in[50:0]``, ``scan_out[50:0]``)
 and a common ``scan_en``. Chains 0 to 31 run through the partitions (chain
 ``8*k+i`` is chain ``i`` of ``u_pe<k>``), 32 to 47 through the top's ``clk``
 flops and 48 to 50 through its ``ctrl_clk`` flops. No chain mixes clocks,
-and none is longer than 907 flops, so a chain load takes 907 cycles. The
+and none is longer than 911 flops, so a chain load takes 911 cycles. The
 block needs 103 tester channels for scan (51 inputs, 51 outputs and
 ``scan_en``).
 
@@ -202,21 +203,23 @@ layout, so DRC and LVS stop at their pins.
 Sign-off's DRC runs the flow's KLayout deck for ASAP7 (the kit has no
 sign-off deck) on a sample of the die: 37 of the partition's 182 windows
 of 10 um and 325 of the top's 1,624 in one run, drawn by a seed. The
-partition's layout was also checked with two more seeds (73 distinct
-windows in all, run release-7), and the top's with the default seed only.
+partition's layout was also checked with two more seeds (77 distinct
+windows in all, run release-8), and the top's with the default seed only.
 The kit has no antenna rules, so sign-off's antenna check does not apply.
 Sign-off's LVS traces the GDS's metal and vias to every pin, supplies
 included, and holds each cell's layout to its library's; it extracts no
 device. At the top each partition is timed by its Liberty views; a flat timing run of both levels' netlists and
-parasitics at SS and FF in both modes confirms it (run release-7: setup
-+15.5 ps at SS, hold +3.6 ps at FF).
+parasitics at SS and FF in both modes confirms it (run release-8: setup
++11.9 ps at SS, hold +6.2 ps at FF).
 
 8. Limitations and open items
 =============================
 
-The engine holds 185,149 placed instances without fill, against the
+The engine holds 184,043 placed instances without fill, against the
 requirements' figure of about 115,000 and the goal of 180,000 of release
-1.1. The top's clock power (3.944 mW), cell area (9,695.8 um2) and die (157,682 um2) are above their goals (README, Section 1). The partition's hold slack is +7.1 ps at FF. Completions that
+1.1. The top's clock power (3.351 mW) and cell area (9,516.7 um2) are
+above their goals (README, Section 1). The partition's hold slack is
++6.7 ps at FF and the top's +7.6 ps. Completions that
 wait to enter the completion queue together go in an order that the
 interface leaves free. The plan's bound on uneven MERGE is not met by
 every data set at a read latency of 10 cycles or less (implementation
