@@ -419,9 +419,9 @@ wrreq_data          out  256
 wrreq_credit        in   1      pulse: one write buffer entry is free
 ==================  ===  =====  ============================================
 
-``task_ready``, ``done_valid``, ``rdreq_valid``, ``wrreq_valid`` and
-``wrreq_last`` are low from the second ``clk`` edge that samples ``rst_n``
-low. The other ``rdreq_*`` and ``wrreq_*`` outputs are not reset.
+``task_ready``, ``done_valid``, ``rdreq_valid`` and ``wrreq_valid`` are low
+from the second ``clk`` edge that samples ``rst_n`` low, and ``wrreq_last``
+from the third. The other ``rdreq_*`` and ``wrreq_*`` outputs are not reset.
 
 The PE starts with ``RDREQ_CREDITS`` = 4 request credits and
 ``WRREQ_CREDITS`` = 8 write credits after reset. Each ``rdreq_valid`` takes
