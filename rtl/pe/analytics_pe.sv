@@ -110,9 +110,11 @@ module analytics_pe #(
   logic         merge_load;
   logic [255:0] merge_data;
   logic         merge_done;
-  logic         merge_order_valid;
-  logic [3:0]   merge_head_lowest;
   logic [3:0]   merge_taken;
+  logic         beat_valid;
+  logic [1:0]   beat_run;
+  logic         run_key_load;
+  logic [3:0]   run_key_not_above;
 
   // Chains are stitched after placement
   assign scan_out = 8'd0;
@@ -182,7 +184,7 @@ module analytics_pe #(
 
   clock_gate u_match_gate (
     .clk         (core_clk),
-    .enable      (reset_active || (busy && count_mode)),
+    .enable      (reset_active || (busy && (count_mode || merge_mode))),
     .test_enable (scan_en),
     .gated_clk   (match_clk)
   );
@@ -217,14 +219,20 @@ module analytics_pe #(
     .release_valid    (release_valid),
     .release_run      (release_run),
     .beat_received    (rddata_valid),
-    .order_valid      (merge_order_valid),
-    .head_lowest      (merge_head_lowest),
+    .beat_run         (rddata_run),
+    .key_valid        (run_key_load),
+    .key_run          (beat_run),
+    .key_not_above    (run_key_not_above),
     .taken            (merge_taken),
     .rdreq_valid      (rdreq_valid),
     .rdreq_addr       (rdreq_addr),
     .rdreq_beats      (rdreq_beats),
     .rdreq_run        (rdreq_run)
   );
+
+  // A MERGE beat's upper key joins the order of the runs. An odd run's last
+  // beat has no upper record, but that run needs no more reads.
+  assign run_key_load = beat_valid && merge_mode;
 
   // Staging buffer
   assign fifo_ready = count_mode || aggregate_ready;
@@ -247,6 +255,8 @@ module analytics_pe #(
     .second_cycle   (second_cycle),
     .query_load     (query_load),
     .beat_data      (beat_data),
+    .beat_valid     (beat_valid),
+    .beat_run       (beat_run),
     .read_error     (read_error),
     .fifo_ready     (fifo_ready),
     .move_valid     (move_valid),
@@ -269,11 +279,15 @@ module analytics_pe #(
     .clk            (match_clk),
     .reset_active   (reset_active),
     .start          (start),
+    .count_mode     (count_mode),
     .qcount         (qcount),
     .second_cycle   (second_cycle),
     .query_load     (query_load),
     .query_low_key  (beat_data[191:0]),
     .query_high_key (beat_data[447:256]),
+    .run_key_load   (run_key_load),
+    .run_key_run    (beat_run),
+    .run_key_not_above (run_key_not_above),
     .record_key     (record[191:0]),
     .record_valid   (record_valid),
     .stream_end     (stream_end),
@@ -315,8 +329,6 @@ module analytics_pe #(
     .record_valid   (record_valid),
     .record_run     (record_run),
     .consume        (merge_consume),
-    .order_valid    (merge_order_valid),
-    .head_lowest    (merge_head_lowest),
     .taken          (merge_taken),
     .room_next      (room_next),
     .result_load    (merge_load),

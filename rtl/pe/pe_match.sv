@@ -8,12 +8,18 @@ module pe_match #(
   input  logic         clk,
   input  logic         reset_active,
   input  logic         start,
+  input  logic         count_mode,
   input  logic [3:0]   qcount,
   input  logic         second_cycle,
 
   input  logic         query_load,
   input  logic [191:0] query_low_key,
   input  logic [191:0] query_high_key,
+
+  // MERGE keeps each run's last key received in the first four entries
+  input  logic         run_key_load,
+  input  logic [1:0]   run_key_run,
+  output logic [3:0]   run_key_not_above,
 
   input  logic [191:0] record_key,
   input  logic         record_valid,
@@ -46,8 +52,22 @@ module pe_match #(
     for (int entry = 0; entry < QUERY_ENTRIES; entry++) begin
       if (query_load && loaded_beats_q == 4'(entry / 2)) begin
         key_q[entry] <= (entry % 2 == 1) ? query_high_key : query_low_key;
+      end else if (entry % 2 == 1 && entry < 8 && run_key_load && run_key_run == 2'(entry / 2)) begin
+        key_q[entry] <= query_high_key;
       end
     end
+  end
+
+  // A beat's upper key against each run's last key, as numbers with byte 0
+  // most significant
+  function automatic logic [191:0] numeric(input logic [191:0] bytes);
+    for (int index = 0; index < 24; index++) begin
+      numeric[191 - 8*index -: 8] = bytes[8*index +: 8];
+    end
+  endfunction
+
+  for (genvar run = 0; run < 4; run++) begin : g_run_key
+    assign run_key_not_above[run] = numeric(query_high_key) <= numeric(key_q[2*run + 1]);
   end
 
   // With no input records the results wait as long as the first record's
@@ -73,7 +93,7 @@ module pe_match #(
       if (reset_active) begin
         hit_q[entry] <= 1'b0;
       end else begin
-        hit_q[entry] <= !second_cycle && record_valid && (4'(entry) < qcount)
+        hit_q[entry] <= count_mode && !second_cycle && record_valid && (4'(entry) < qcount)
                      && (record_key == key_q[entry]);
       end
     end

@@ -18,9 +18,7 @@ module pe_merge (
   input  logic [1:0]   record_run,
   output logic         consume,
 
-  // heads compared, last winner and run of each record taken, for the reads
-  output logic         order_valid,
-  output logic [3:0]   head_lowest,
+  // run of each record taken, for the reads
   output logic [3:0]   taken,
 
   input  logic         room_next,
@@ -127,16 +125,6 @@ module pe_merge (
 
   assign result_load = second_cycle && winner_valid_q;
   assign taken       = result_load ? winner_q : 4'd0;
-  assign head_lowest = winner_q;
-
-  // Every head present, registered for the read requests
-  always_ff @(posedge clk) begin
-    if (reset_active || start) begin
-      order_valid <= 1'b0;
-    end else begin
-      order_valid <= !stall && !all_finished;
-    end
-  end
   assign done        = all_finished;
 
   // Head reload in the second cycle

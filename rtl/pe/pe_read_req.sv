@@ -19,10 +19,13 @@ module pe_read_req (
   input  logic         release_valid,
   input  logic [1:0]   release_run,
 
-  // beats received, and the merge's last winner and records taken
+  // beats received, the last key of each MERGE beat, and the run of each
+  // record that the merge takes
   input  logic         beat_received,
-  input  logic         order_valid,
-  input  logic [3:0]   head_lowest,
+  input  logic [1:0]   beat_run,
+  input  logic         key_valid,
+  input  logic [1:0]   key_run,
+  input  logic [3:0]   key_not_above,
   input  logic [3:0]   taken,
 
   output logic         rdreq_valid,
@@ -31,57 +34,68 @@ module pe_read_req (
   output logic [1:0]   rdreq_run
 );
 
-  logic        query_pending_q;
-  logic        fired_q;
-  logic [23:0] records_left_q [4];
-  logic [33:0] address_q [4];
-  logic [8:0]  reserved_q [4];
-  logic [1:0]  last_run_q;
-  logic [4:0]  burst_records_q [4];
-  logic [3:0]  eligible_q;
-  logic [3:0]  requested_q;
-  logic        informed_q;
-  logic        timing_q;
-  logic        beat_seen_q;
-  logic [8:0]  margin_q;
-  logic [3:0]  early_q;
-  logic        long_latency_q;
+  logic         query_pending_q;
+  logic         fired_q;
+  logic [23:0]  records_left_q [4];
+  logic [33:0]  address_q [4];
+  logic [8:0]   reserved_q [4];
+  logic [1:0]   last_run_q;
+  logic [4:0]   burst_records_q [4];
+  logic [3:0]   eligible_q;
+  logic [3:0]   requested_q;
+  logic         timing_q;
+  logic         counted_seen_q;
+  logic         long_latency_q;
+  logic         short_q;
+  logic [7:0]   latency_q;
+  logic [7:0]   expect_q;
+  logic [7:0]   late_q;
+  logic [5:0]   owed_q [4];
+  logic [7:0]   owed_total_q;
+  logic [3:0]   keyed_q;
+  logic [3:0]   lower_q [4];
+  logic [1:0]   history_q [4];
+  logic [2:0]   history_count_q;
 
-  logic [4:0]  burst_limit;
-  logic [8:0]  capacity;
-  logic [23:0] start_records [4];
-  logic [3:0]  served;
-  logic [3:0]  released;
-  logic [23:0] records_next [4];
-  logic [8:0]  reserved_grown [4];
-  logic [8:0]  reserved_next [4];
-  logic [7:0]  doubled;
-  logic [7:0]  rotated;
-  logic [1:0]  offset;
-  logic [1:0]  chosen_run;
-  logic        data_fire;
-  logic        query_fire;
-  logic [4:0]  query_beats;
-  logic [4:0]  chosen_records;
-  logic [4:0]  chosen_beats;
-  logic [3:0]  unrequested;
-  logic        short_q;
-  logic [4:0]  first_limit;
-  logic [3:0]  active;
-  logic        history_full;
-  logic [1:0]  history_q [4];
-  logic [2:0]  history_count_q;
-  logic [3:0]  active_pick;
-  logic [1:0]  rotation_run;
-  logic [1:0]  merge_run;
-  logic        due;
-  logic        measuring;
-  logic        timing;
-  logic        beat_q;
-  logic        first_beat_q;
-  logic [8:0]  margin_late;
-  logic [8:0]  margin_now;
-  logic        data_ready;
+  logic [4:0]   burst_limit;
+  logic [4:0]   first_limit;
+  logic [8:0]   capacity;
+  logic [23:0]  start_records [4];
+  logic [3:0]   served;
+  logic [3:0]   released;
+  logic [23:0]  records_next [4];
+  logic [8:0]   reserved_grown [4];
+  logic [8:0]   reserved_next [4];
+  logic [7:0]   doubled;
+  logic [7:0]   rotated;
+  logic [1:0]   offset;
+  logic [1:0]   rotation_run;
+  logic [3:0]   unrequested;
+  logic         measuring;
+  logic         due;
+  logic         data_ready;
+  logic         data_fire;
+  logic         query_fire;
+  logic [4:0]   query_beats;
+  logic [4:0]   size_limit;
+  logic [4:0]   chosen_records;
+  logic [4:0]   chosen_beats;
+  logic [1:0]   chosen_run;
+  logic [1:0]   merge_run;
+  logic [5:0]   window;
+  logic [2:0]   share [4];
+  logic [7:0]   cap [4];
+  logic [3:0]   lowest;
+  logic [3:0]   open_runs;
+  logic [3:0]   open_lowest;
+  logic         settled;
+  logic [8:0]   excess [4];
+  logic [3:0]   least_excess;
+  logic [7:0]   owed_change;
+  logic         counted_q [2];
+  logic [1:0]   counted_run_q [2];
+  logic         counted;
+  logic [1:0]   counted_run;
 
   assign burst_limit = !merge_mode ? 5'd16 : short_q ? 5'd2 : 5'd8;
   assign first_limit = merge_mode ? 5'd8 : 5'd16;
@@ -103,70 +117,103 @@ module pe_read_req (
 
   assign rotation_run = last_run_q + 2'd1 + offset;
 
-  // MERGE reads. Beats reach a PE no faster than the merge takes records, so
-  // a burst of a run that the merge is not taking delays the one that it is,
-  // and the merge then waits. Every run's first burst goes round robin, as
-  // the merge needs every head. After that a burst is asked for only when
-  // the beats still owed arrive within the first burst's latency, so that
-  // each choice is made as late as the bus allows. Once the merge has taken
-  // four records, the burst goes round robin among the runs of those four.
-  // Before that it goes to the run whose head won the merge's last compare,
-  // and round robin while the merge has not compared its heads. Below a
-  // latency of 16 cycles bursts after the first are one beat long, so that
-  // a wrong choice costs 4 cycles, not 16.
-  assign unrequested  = eligible_q & ~requested_q;
-  assign due          = !margin_now[8];
-  assign history_full = history_count_q == 3'd4;
-  assign timing      = (timing_q || data_fire) && !beat_seen_q;
-  assign measuring   = timing && !beat_received;
-  assign margin_late = beat_q ? (first_beat_q ? 9'd3 : 9'd4) : 9'd0;
-  assign margin_now  = margin_q + margin_late;
+  // ---------------------------------------------------------------------------
+  // MERGE read order
+  // ---------------------------------------------------------------------------
 
-  // runs taken among the last four records
-  always_comb begin
-    for (int run = 0; run < 4; run++) begin
-      active[run] = 1'b0;
+  // Beats reach a PE no faster than the merge takes records, so a burst of a
+  // run that the merge does not need yet delays the run that it does need,
+  // and the merge loses that time. The first burst of every run goes round
+  // robin, since the merge needs every head. A later burst goes out only
+  // while the beats owed arrive within the read latency seen so far, so that
+  // each choice is made as late as the bus allows. Below a latency of 16
+  // cycles it goes to the run whose received records end at the lowest key,
+  // since that run runs dry first, among the runs with less than four beats
+  // in flight. Above, it goes to the run with the least in flight over its
+  // share of the latency, the share following the runs of the last four
+  // records taken, and round robin among equals.
+  assign unrequested = eligible_q & ~requested_q;
+  assign measuring   = (timing_q || data_fire) && !counted_seen_q && !counted;
+  assign due         = (owed_total_q == 8'd0) || ({owed_total_q, 2'b00} <= {2'b00, latency_q});
+  assign window      = latency_q[7:2];
+
+  for (genvar run = 0; run < 4; run++) begin : g_order
+    // runs of the last four records taken, or an even share before that
+    always_comb begin
+      share[run] = 3'd0;
       for (int index = 0; index < 4; index++) begin
         if (history_q[index] == 2'(run)) begin
-          active[run] = 1'b1;
+          share[run] = share[run] + 3'd1;
         end
       end
+      if (history_count_q != 3'd4) begin
+        share[run] = 3'd1;
+      end
     end
+
+    // registered, as the share and the latency change slowly
+    always_ff @(posedge clk) begin
+      cap[run] <= 8'(({2'b00, window} * 8'(share[run])) >> 2);
+    end
+
+    assign excess[run]    = 9'(owed_q[run]) - 9'(cap[run]);
+    assign lowest[run]    = eligible_q[run] && ((lower_q[run] | ~eligible_q | (4'd1 << run)) == 4'hf);
+    assign open_runs[run] = eligible_q[run] && (owed_q[run] < 6'd4);
   end
 
-  // round robin among the active runs
+  // lowest last key among the runs with less than four beats in flight
   always_comb begin
     for (int run = 0; run < 4; run++) begin
-      active_pick[run] = eligible_q[run] && active[run] && history_full;
+      open_lowest[run] = open_runs[run];
       for (int other = 0; other < 4; other++) begin
-        if (other != run && eligible_q[other] && active[other]
-            && 2'(other - last_run_q - 1) < 2'(run - last_run_q - 1)) begin
-          active_pick[run] = 1'b0;
+        if (other != run && open_runs[other] && lower_q[other][run]) begin
+          open_lowest[run] = 1'b0;
         end
       end
     end
   end
 
-  // the merge's last winner if it is eligible, else round robin
+  always_comb begin
+    for (int run = 0; run < 4; run++) begin
+      least_excess[run] = eligible_q[run];
+      for (int other = 0; other < 4; other++) begin
+        if (other != run && eligible_q[other]
+            && ($signed(excess[other]) < $signed(excess[run])
+                || (excess[other] == excess[run]
+                    && 2'(other - last_run_q - 1) < 2'(run - last_run_q - 1)))) begin
+          least_excess[run] = 1'b0;
+        end
+      end
+    end
+  end
+
   always_comb begin
     merge_run = rotation_run;
     for (int run = 3; run >= 0; run--) begin
-      if ((active_pick != 4'd0) ? active_pick[run] : (head_lowest[run] && eligible_q[run])) begin
+      if (short_q ? ((open_runs != 4'd0) ? open_lowest[run] : lowest[run])
+                  : least_excess[run]) begin
         merge_run = 2'(run);
       end
     end
   end
 
-  assign chosen_run     = (merge_mode && unrequested == 4'd0 && informed_q) ? merge_run : rotation_run;
+  assign chosen_run = (merge_mode && unrequested == 4'd0) ? merge_run : rotation_run;
 
-  assign chosen_records = burst_records_q[chosen_run];
+  // Below a latency of 16 cycles a later burst is one beat. The registered
+  // sizes follow a cycle after the latency is known, so the limit is applied
+  // here too, and no later burst goes out before then.
+  assign settled        = counted_seen_q || long_latency_q;
+  assign size_limit     = (merge_mode && counted_seen_q && !long_latency_q && unrequested == 4'd0) ? 5'd2
+                                                                                                  : 5'd16;
+  assign chosen_records = (burst_records_q[chosen_run] > size_limit) ? size_limit
+                                                                     : burst_records_q[chosen_run];
   assign chosen_beats   = (chosen_records + 5'd1) >> 1;
 
   // Eligibility and burst sizes are registered from the state of the cycle
   // before, so no request follows a request directly. Otherwise the room can
   // only have grown since, and the registered view is never optimistic.
   assign query_fire = credit_available && query_pending_q && !fired_q;
-  assign data_ready = (eligible_q != 4'd0) && (!merge_mode || unrequested != 4'd0 || due);
+  assign data_ready = (eligible_q != 4'd0) && (!merge_mode || unrequested != 4'd0 || (due && settled));
   assign data_fire  = credit_available && !query_pending_q && !fired_q && data_ready;
   assign take       = query_fire || data_fire;
 
@@ -175,9 +222,9 @@ module pe_read_req (
     assign start_records[run]  = (merge_mode || run == 0) ? count[24*run +: 24] : 24'd0;
     assign served[run]         = data_fire && (chosen_run == 2'(run));
     assign released[run]       = release_valid && (release_run == 2'(run));
-    assign records_next[run]   = served[run] ? records_left_q[run] - 24'(burst_records_q[run])
+    assign records_next[run]   = served[run] ? records_left_q[run] - 24'(chosen_records)
                                              : records_left_q[run];
-    assign reserved_grown[run] = reserved_q[run] + 9'(burst_records_q[run]);
+    assign reserved_grown[run] = reserved_q[run] + 9'(chosen_records);
 
     always_comb begin
       case ({served[run], released[run]})
@@ -225,49 +272,83 @@ module pe_read_req (
     end
   end
 
-  // The beat port comes late in the cycle, so a beat joins the margin a
-  // cycle on; until then it is added where the margin is read
+  // ---------------------------------------------------------------------------
+  // MERGE read latency and beats owed
+  // ---------------------------------------------------------------------------
+
+  // The latency starts as the first burst's, from its request to its first
+  // beat. A beat that comes later than the latency and the beats owed before
+  // it allow adds its delay, so the PE keeps enough in flight when the
+  // latency grows. Every count saturates.
+  // A beat counts once its key has joined the order, two cycles on, so that
+  // a choice made when it counts already sees that key
   always_ff @(posedge clk) begin
-    beat_q       <= beat_received && !reset_active;
-    first_beat_q <= beat_received && timing;
+    counted_q[0]     <= beat_received && !reset_active;
+    counted_q[1]     <= counted_q[0] && !reset_active;
+    counted_run_q[0] <= beat_run;
+    counted_run_q[1] <= counted_run_q[0];
   end
 
-  // MERGE demand
+  assign counted     = counted_q[1];
+  assign counted_run = counted_run_q[1];
+  assign owed_change = 8'(data_fire ? chosen_beats : 5'd0) - 8'(counted);
+
   always_ff @(posedge clk) begin
     if (reset_active || start || !merge_mode) begin
       requested_q     <= 4'd0;
-      informed_q      <= 1'b0;
       timing_q        <= 1'b0;
-      beat_seen_q     <= 1'b0;
-      margin_q        <= 9'd0;
-      early_q         <= 4'd0;
+      counted_seen_q  <= 1'b0;
       long_latency_q  <= 1'b0;
-      history_count_q <= 3'd0;
       short_q         <= 1'b0;
-    end else begin
-      short_q <= unrequested == 4'd0 && !long_latency_q;
-
-      if (order_valid) begin
-        informed_q <= 1'b1;
+      latency_q       <= 8'd0;
+      expect_q        <= 8'd0;
+      late_q          <= 8'd0;
+      owed_total_q    <= 8'd0;
+      history_count_q <= 3'd0;
+      for (int run = 0; run < 4; run++) begin
+        owed_q[run] <= 6'd0;
       end
+    end else begin
+      short_q      <= unrequested == 4'd0 && counted_seen_q && !long_latency_q;
+      owed_total_q <= owed_total_q + owed_change;
 
-      // first burst's latency
       if (data_fire) begin
         requested_q[chosen_run] <= 1'b1;
         timing_q                <= 1'b1;
       end
-      if (beat_received) begin
-        beat_seen_q <= 1'b1;
+      if (counted) begin
+        counted_seen_q <= 1'b1;
       end
-      if (measuring && early_q != 4'hf) begin
-        early_q <= early_q + 4'd1;
+
+      // first burst's latency
+      if (measuring && latency_q != 8'hff) begin
+        latency_q <= latency_q + 8'd1;
       end
-      if (measuring && early_q == 4'hf) begin
+      if ((measuring && latency_q >= 8'd25) || latency_q >= 8'd26) begin
         long_latency_q <= 1'b1;
       end
 
-      // the read latency less the cycles of beats still owed
-      margin_q <= margin_now + (timing ? 9'd1 : 9'd0) - (data_fire ? 9'({chosen_beats, 2'b00}) : 9'd0);
+      // later beats against the latency
+      if (counted) begin
+        expect_q <= 8'd4;
+        late_q   <= 8'd0;
+        if (counted_seen_q) begin
+          latency_q <= (9'(latency_q) + 9'(late_q) > 9'h0ff) ? 8'hff : latency_q + late_q;
+        end
+      end else if (data_fire && owed_total_q == 8'd0) begin
+        expect_q <= latency_q;
+      end else if (owed_total_q != 8'd0 && counted_seen_q) begin
+        if (expect_q != 8'd0) begin
+          expect_q <= expect_q - 8'd1;
+        end else if (late_q != 8'hff) begin
+          late_q <= late_q + 8'd1;
+        end
+      end
+
+      for (int run = 0; run < 4; run++) begin
+        owed_q[run] <= owed_q[run] + 6'(served[run] ? chosen_beats : 5'd0)
+                     - 6'(counted && counted_run == 2'(run));
+      end
 
       // runs of the last four records taken
       if (taken != 4'd0) begin
@@ -275,8 +356,34 @@ module pe_read_req (
         for (int index = 1; index < 4; index++) begin
           history_q[index] <= history_q[index - 1];
         end
-        if (!history_full) begin
+        if (history_count_q != 3'd4) begin
           history_count_q <= history_count_q + 3'd1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Last key received of each run, and their order
+  // ---------------------------------------------------------------------------
+
+  // lower_q[a][b]: run a's received records end at a key no higher than
+  // run b's. A run with none received yet comes last, since its first
+  // burst is still on its way.
+  always_ff @(posedge clk) begin
+    if (reset_active || start) begin
+      keyed_q <= 4'd0;
+      for (int run = 0; run < 4; run++) begin
+        for (int other = 0; other < 4; other++) begin
+          lower_q[run][other] <= run < other;
+        end
+      end
+    end else if (key_valid && merge_mode) begin
+      keyed_q[key_run] <= 1'b1;
+      for (int other = 0; other < 4; other++) begin
+        if (2'(other) != key_run) begin
+          lower_q[key_run][other] <= !keyed_q[other] || key_not_above[other];
+          lower_q[other][key_run] <= keyed_q[other] && !key_not_above[other];
         end
       end
     end

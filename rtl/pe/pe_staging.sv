@@ -19,6 +19,8 @@ module pe_staging (
   output logic         second_cycle,
   output logic         query_load,
   output logic [511:0] beat_data,
+  output logic         beat_valid,
+  output logic [1:0]   beat_run,
   output logic         read_error,
 
   input  logic         fifo_ready,
@@ -119,6 +121,8 @@ module pe_staging (
   assign query_load = beat_valid_q && (query_left_q != 4'd0);
   assign data_beat  = beat_valid_q && (query_left_q == 4'd0);
   assign beat_data  = beat_data_q;
+  assign beat_valid = data_beat;
+  assign beat_run   = beat_run_q;
 
   // The upper record of an odd run's last beat is dropped
   assign beat_records  = single_left_q[beat_run_q] ? 2'd1 : 2'd2;
