@@ -24,8 +24,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFASRHQN* DHLx* DLL
 # width is four partitions wide, and its die goal leaves the partition
 # about 131.5 um: at 1.0 the height snapped down and the die came out
 # 131.706 um wide; at 1.02 it snaps up, and the die is 129.546 x 131.760 um
-# for the same area.
-set core_utilization 0.53
+# for the same area. The MERGE read order's key compares and counters add
+# 3.5% to the netlist, and 0.55 keeps that outline.
+set core_utilization 0.55
 set core_aspect      1.02
 
 # Core edge to die edge; 2.16 um is 8 rows and 45 M4 tracks, so macros
