@@ -279,7 +279,6 @@ module analytics_pe #(
     .clk            (match_clk),
     .reset_active   (reset_active),
     .start          (start),
-    .count_mode     (count_mode),
     .qcount         (qcount),
     .second_cycle   (second_cycle),
     .query_load     (query_load),

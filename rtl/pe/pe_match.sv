@@ -8,7 +8,6 @@ module pe_match #(
   input  logic         clk,
   input  logic         reset_active,
   input  logic         start,
-  input  logic         count_mode,
   input  logic [3:0]   qcount,
   input  logic         second_cycle,
 
@@ -93,7 +92,7 @@ module pe_match #(
       if (reset_active) begin
         hit_q[entry] <= 1'b0;
       end else begin
-        hit_q[entry] <= count_mode && !second_cycle && record_valid && (4'(entry) < qcount)
+        hit_q[entry] <= !second_cycle && record_valid && (4'(entry) < qcount)
                      && (record_key == key_q[entry]);
       end
     end

@@ -40,6 +40,8 @@ module pe_merge (
   logic [3:0]   winner_q;
   logic         winner_valid_q;
   logic         pending_valid_q;
+  logic [3:0]   last_winner_q;
+  logic         winner_first;
   logic [1:0]   pending_run_q;
 
   logic [191:0] head_key [4];
@@ -149,7 +151,12 @@ module pe_merge (
       end
     end
     for (int run = 3; run >= 0; run--) begin
-      if (waiting[run] && !starved_any) begin
+      if (waiting[run] && !starved_any && !winner_first) begin
+        fill_run = 2'(run);
+      end
+    end
+    for (int run = 3; run >= 0; run--) begin
+      if (winner_first && winner_q[run] && !starved_any) begin
         fill_run = 2'(run);
       end
     end
@@ -160,7 +167,18 @@ module pe_merge (
     end
   end
 
-  assign starved_any = (starved != 4'd0);
+  assign starved_any  = (starved != 4'd0);
+  assign winner_first = winner_valid_q && (winner_q == last_winner_q) && ((need_fill & winner_q) != 4'd0);
+
+  // A run that wins twice running is likely to win again, so its own read
+  // goes ahead of the other runs' next registers
+  always_ff @(posedge clk) begin
+    if (reset_active || start) begin
+      last_winner_q <= 4'd0;
+    end else if (result_load) begin
+      last_winner_q <= winner_q;
+    end
+  end
   assign read_run    = fill_run;
   assign read_fire   = second_cycle && (need_fill != 4'd0);
 

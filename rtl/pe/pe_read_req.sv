@@ -49,6 +49,7 @@ module pe_read_req (
   logic         short_q;
   logic [7:0]   latency_q;
   logic [7:0]   expect_q;
+  logic         streaming_q;
   logic [7:0]   late_q;
   logic [5:0]   owed_q [4];
   logic [7:0]   owed_total_q;
@@ -277,9 +278,9 @@ module pe_read_req (
   // ---------------------------------------------------------------------------
 
   // The latency starts as the first burst's, from its request to its first
-  // beat. A beat that comes later than the latency and the beats owed before
-  // it allow adds its delay, so the PE keeps enough in flight when the
-  // latency grows. Every count saturates.
+  // beat. A beat that comes more than four cycles after the one before it,
+  // with beats owed all the while, adds its delay, so the PE keeps enough in
+  // flight when the latency grows. Every count saturates.
   // A beat counts once its key has joined the order, two cycles on, so that
   // a choice made when it counts already sees that key
   always_ff @(posedge clk) begin
@@ -302,6 +303,7 @@ module pe_read_req (
       short_q         <= 1'b0;
       latency_q       <= 8'd0;
       expect_q        <= 8'd0;
+      streaming_q     <= 1'b0;
       late_q          <= 8'd0;
       owed_total_q    <= 8'd0;
       history_count_q <= 3'd0;
@@ -328,16 +330,15 @@ module pe_read_req (
         long_latency_q <= 1'b1;
       end
 
-      // later beats against the latency
+      // later beats against the latency, while beats stay owed
       if (counted) begin
-        expect_q <= 8'd4;
-        late_q   <= 8'd0;
-        if (counted_seen_q) begin
+        expect_q    <= 8'd4;
+        late_q      <= 8'd0;
+        streaming_q <= (owed_total_q != 8'd1) || data_fire;
+        if (streaming_q) begin
           latency_q <= (9'(latency_q) + 9'(late_q) > 9'h0ff) ? 8'hff : latency_q + late_q;
         end
-      end else if (data_fire && owed_total_q == 8'd0) begin
-        expect_q <= latency_q;
-      end else if (owed_total_q != 8'd0 && counted_seen_q) begin
+      end else if (streaming_q) begin
         if (expect_q != 8'd0) begin
           expect_q <= expect_q - 8'd1;
         end else if (late_q != 8'hff) begin
