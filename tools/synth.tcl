@@ -74,7 +74,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-set_clock_gating -cells $clock_gate_cell
+# Up to 32 register bits behind one gate: left to drive strength, the
+# partition took a gate for every 6 registers (1,242 gates, 340 um2)
+set_clock_gating -cells $clock_gate_cell -max_bits 32
 
 # ---------------------------------------------------------------------------
 # Constraints and build
