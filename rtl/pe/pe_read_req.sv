@@ -48,7 +48,7 @@ module pe_read_req (
   logic         long_latency_q;
   logic         short_q;
   logic [7:0]   latency_q;
-  logic [7:0]   expect_q;
+  logic [2:0]   expect_q;
   logic         streaming_q;
   logic [7:0]   late_q;
   logic [5:0]   owed_q [4];
@@ -85,12 +85,12 @@ module pe_read_req (
   logic [1:0]   merge_run;
   logic [5:0]   window;
   logic [2:0]   share [4];
-  logic [7:0]   cap [4];
+  logic [5:0]   cap [4];
   logic [3:0]   lowest;
   logic [3:0]   open_runs;
   logic [3:0]   open_lowest;
   logic         settled;
-  logic [8:0]   excess [4];
+  logic [6:0]   excess [4];
   logic [3:0]   least_excess;
   logic [7:0]   owed_change;
   logic         counted_q [2];
@@ -154,10 +154,10 @@ module pe_read_req (
 
     // registered, as the share and the latency change slowly
     always_ff @(posedge clk) begin
-      cap[run] <= 8'(({2'b00, window} * 8'(share[run])) >> 2);
+      cap[run] <= 6'(({2'b00, window} * 8'(share[run])) >> 2);
     end
 
-    assign excess[run]    = 9'(owed_q[run]) - 9'(cap[run]);
+    assign excess[run]    = 7'(owed_q[run]) - 7'(cap[run]);
     assign lowest[run]    = eligible_q[run] && ((lower_q[run] | ~eligible_q | (4'd1 << run)) == 4'hf);
     assign open_runs[run] = eligible_q[run] && (owed_q[run] < 6'd4);
   end
@@ -302,7 +302,7 @@ module pe_read_req (
       long_latency_q  <= 1'b0;
       short_q         <= 1'b0;
       latency_q       <= 8'd0;
-      expect_q        <= 8'd0;
+      expect_q        <= 3'd0;
       streaming_q     <= 1'b0;
       late_q          <= 8'd0;
       owed_total_q    <= 8'd0;
@@ -332,15 +332,15 @@ module pe_read_req (
 
       // later beats against the latency, while beats stay owed
       if (counted) begin
-        expect_q    <= 8'd4;
+        expect_q    <= 3'd4;
         late_q      <= 8'd0;
         streaming_q <= (owed_total_q != 8'd1) || data_fire;
         if (streaming_q) begin
           latency_q <= (9'(latency_q) + 9'(late_q) > 9'h0ff) ? 8'hff : latency_q + late_q;
         end
       end else if (streaming_q) begin
-        if (expect_q != 8'd0) begin
-          expect_q <= expect_q - 8'd1;
+        if (expect_q != 3'd0) begin
+          expect_q <= expect_q - 3'd1;
         end else if (late_q != 8'hff) begin
           late_q <= late_q + 8'd1;
         end
