@@ -24,9 +24,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFASRHQN* DHLx* DLL
 # width is four partitions wide, and its die goal leaves the partition
 # about 131.5 um: at 1.0 the height snapped down and the die came out
 # 131.706 um wide; at 1.02 it snaps up, and the die is 129.546 x 131.760 um
-# for the same area. The MERGE read order's key compares and counters add
-# 3.5% to the netlist, and 0.55 keeps that outline.
-set core_utilization 0.55
+# for the same area.
+set core_utilization 0.53
 set core_aspect      1.02
 
 # Core edge to die edge; 2.16 um is 8 rows and 45 M4 tracks, so macros
@@ -182,11 +181,12 @@ set clock_max_skew         25
 # aim of 50 ps and leaf gates at 45 ps 1.262 mW, the stock aim 1.359 mW.
 set clock_load_ratio       0.8
 
-# Clock gates of up to 12 registers within a span (half perimeter) of
-# 20 um drive them as leaves of the tree; each is sized up until the edge
-# at its registers is within 55 ps at SS.
-set clock_leaf_gate_fanout 12
-set clock_leaf_gate_span   20
+# Clock gates of up to 16 registers within a span (half perimeter) of
+# 30 um drive them as leaves of the tree; each is sized up until the edge
+# at its registers is within 55 ps at SS. With gates of up to 32 registers
+# from synthesis, a fanout of 32 left edges of 86 ps at SS.
+set clock_leaf_gate_fanout 16
+set clock_leaf_gate_span   30
 set clock_leaf_gate_slew   55
 set clock_leaf_gate_sizes  {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 
