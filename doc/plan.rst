@@ -113,9 +113,9 @@ latency.
 A PE requests a burst (beat address, 1 to 16 beats, run number) only when
 its staging buffer has room reserved for every record of the burst and it
 holds a request credit. SUM, MAX and COUNT use bursts of 8 beats and MERGE
-bursts of 4 beats, with a shorter last burst. While the latency of its first
-burst is under 16 cycles, MERGE asks for one beat at a time after each
-run's first burst (Section 3.4). The top queues each request
+bursts of 4 beats, with a shorter last burst. While the read latency that
+the PE has seen is under 16 cycles, MERGE asks for one beat at a time after
+each run's first burst (Section 3.4). The top queues each request
 in the PE's request FIFO of 4 entries and returns a credit when the request
 leaves it.
 
@@ -185,10 +185,14 @@ The merge holds a head and a next register for each run (8 x 256 bits).
 In the first cycle of an interval six 192-bit comparators compare the four
 heads, and the winner is encoded and registered. In the second cycle the
 winner's head is selected through a 4:1 mux to the result register, the
-winner's head register is reloaded from its next register, and a read of
-the run-head buffer for that run is issued. Its data lands in the next
-register one cycle later. Both halves are single-cycle paths, so the loop
-needs no multicycle exception.
+winner's head register is reloaded from its next register, and one read of
+the run-head buffer is issued. Its data lands in the next register one
+cycle later. The read goes to a run with no head first, then to the winner
+if it has also won the interval before, then to a run whose next register
+is empty, and to the winner last. A run that wins twice running is likely
+to win again, and any other run needs its next record only when it wins.
+Both halves are single-cycle paths, so the loop needs no multicycle
+exception.
 
 The staging buffer in MERGE is split into four regions of 64 records, one
 per run, and a PE requests data for a run only when that run's region has
@@ -203,18 +207,35 @@ Beats reach a PE no faster than the merge takes records, so a burst of a
 run that the merge is not taking delays the run that it is taking, and the
 merge loses that time for good. MERGE therefore asks for the first burst of
 every run round-robin, since the merge needs every head, and for each later
-burst only when the beats still owed arrive within the latency of the
-task's first burst. Each choice is then made as late as the bus allows.
-The choice is made as follows:
+burst only while the beats still owed arrive within the read latency seen
+so far. Each choice is then made as late as the bus allows. The latency
+starts as the first burst's, from its request to its first beat, and a beat
+that comes more than 4 cycles after the one before it, with beats owed all
+the while, adds its delay, so that the PE keeps enough in flight when the
+latency grows. The counts saturate, and with no beat owed a burst is always
+due, so a PE never stops reading while a run has records left. A beat
+counts against the beats owed two cycles after it arrives, once its key has
+joined the order of the runs below.
 
-* Once the merge has taken four records, the burst goes round-robin among
-  the runs of the last four records taken that can take one, a run being
-  able to take a burst while it has records left and room in its region.
-* Before that, the burst goes to the run whose head won the merge's last
-  compare if that run can take one, and round-robin otherwise.
-* While the first burst's latency is under 16 cycles, these later bursts
-  are one beat long, so that a burst for a run that is not needed costs
-  the merge 4 cycles and not 16.
+Each run's last key received is the key of the upper record of its last
+beat. It is held in the match unit's query table (entries 1, 3, 5 and 7),
+which MERGE does not use, and compared with the other runs' keys as the beat
+arrives. A run with no beat received yet counts as the highest. The choice
+is made as follows, a run being able to take a burst while it has records
+left and room in its region:
+
+* While the latency is under 16 cycles, the burst goes to the run whose
+  received records end at the lowest key, among the runs with fewer than
+  four beats in flight, or among all runs if none has fewer. The merge
+  passes the end of that run's records first, so that run runs dry first.
+* From 16 cycles, the burst goes to the run with the least in flight over
+  its share of the latency, and round-robin among equal runs. The share
+  is the run's part of the last four records taken (an even share before
+  the merge has taken four) of the beats that the latency covers.
+* While the latency is under 16 cycles, later bursts are one beat long, so
+  that a burst for a run that is not needed costs the merge 4 cycles and
+  not 16. No later burst goes out before the latency is known to be under
+  16 cycles or not.
 
 3.5 Staging read
 ----------------
@@ -288,14 +309,12 @@ For MERGE whose output comes from the runs unevenly, the cycle count
 depends on the data. The bound is ``C_mrg + L + 2*N + Lb + D + 8*L``, and
 each further record of a run that supplies every output adds exactly 2
 cycles. The testbench holds every uneven MERGE that it runs to the bound,
-among them runs whose key ranges follow one another, at ``L`` of 1 and of
-``L_max``. The bound does not hold for all data, because the PE chooses
-each burst before it knows the keys (Section 3.4). In the probe of
-``scripts/merge_probe.sh`` (160 data sets, 20 at each of eight latencies),
-output that changes run every few records took up to 70 cycles more at
-``L`` = 1, 22 at ``L`` = 2, 44 at ``L`` = 5 and 58 at ``L`` = 10, and no
-task was above the bound from ``L`` = 20 up. Above ``L_max`` the PE waits
-for data and no cycle count is specified.
+among them runs whose key ranges follow one another at ``L`` of 1 and of
+``L_max``, and output that changes run after every few records at ``L`` of
+1, 2, 5 and 10. The bound is not met by every data set at ``L`` = 1: in the
+probe of ``scripts/merge_probe.sh`` (160 data sets, 20 at each of eight
+latencies) one task at ``L`` = 1 takes 2 cycles more than the bound. Above
+``L_max`` the PE waits for data and no cycle count is specified.
 
 5.1 Pipeline latencies
 ----------------------
