@@ -586,6 +586,40 @@ the stage does not give.
      - 0
      - 0
      - \-
+   * - merge-reads-1
+     - bd64950
+     - PE
+     - bench: MERGE read-order variants against the faults of release 1.3
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - recovery-7
+     - 06f27a6
+     - PE
+     - a release build of 59392cf (partition FAIL on cell area), then
+       clock-gate sizes and leaf settings; kept gates of up to 32
+       registers
+     - +40.1
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - \-
+   * - release-9
+     - 06f27a6
+     - PE, top
+     - clean checkout: both levels, sign-off (partition PASS, top OPEN on
+       two goals), checks,
+       hand-off
+     - +56.4
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - \-
 
 The records of these runs follow in this folder, one file a run;
 top-signoff-2 is recorded with top-signoff-1, pe-signoff-3 and pe-signoff-4
@@ -593,7 +627,8 @@ with pe-signoff-2, top-route-3 with top-signoff-3, pe-signoff-6 and checks-1 wit
 top-signoff-4, every run from pe-signoff-7 to top-signoff-5 with
 top-signoff-6, and every run from top-route-9 to bench-5 with
 top-route-10. Runs rebuild-1, release-1, recovery-1 to -5 and release-2
-to -4 have records of their own, and release-5 to -7 share one. The recovery runs are families of variants,
+to -4 have records of their own, and release-5 to -7 share one;
+merge-reads-1, recovery-7 and release-9 have records of their own. The recovery runs are families of variants,
 each built in a folder of its own from the working trees that led to the
 commit named. Their rows give the kept variant's figures at its last
 stage, but for recovery-2, whose row gives the global route of its
@@ -621,7 +656,10 @@ Release    Commit       Built from          Runs
 1.2        b5c6341      b3752ea             release-7; release-5 (ae55681) and
                                             release-6 (ec57aab, cb83d0d)
                                             stopped
-1.3        see README   9a8d303             release-8
+1.3        5e2ae5b      9a8d303             release-8
+1.4        see README   06f27a6             release-9; a build of 59392cf
+                                            (run recovery-7) failed on the
+                                            partition's cell area
 =========  ===========  ==================  ==========================================
 
 A tag made in an earlier session was not seen on the landed branch, so
