@@ -69,15 +69,15 @@ The hand-off views are listed below. ``<level>`` is ``analytics_engine`` or
 The timing reports come from the flow's own timer and read slightly
 differently from sign-off, whose figures are in the README. The engine's
 Liberty views give the clock tree path from ``clk`` at each corner; at SS,
-at the smallest input slew, it runs from 474 to 615 ps for ``clk`` and
-from 487 to 570 ps for ``ctrl_clk`` (run release-8).
+at the smallest input slew, it runs from 500 to 629 ps for ``clk`` and
+from 516 to 561 ps for ``ctrl_clk`` (run release-9).
 
 2. Outline and pins
 ===================
 
-The die is 552.906 x 282.960 um with the core 2.16 um inside it. The four
-partitions stand in one row along the north edge, each 129.546 x
-131.760 um, 10.13 um apart. The buffer port (``m_axi_*``, ``clk``, ``rst_n``, 1,217 pins) lies
+The die is 552.420 x 282.960 um with the core 2.16 um inside it. The four
+partitions stand in one row along the north edge, each 129.492 x
+131.760 um, 10.04 um apart. The buffer port (``m_axi_*``, ``clk``, ``rst_n``, 1,217 pins) lies
 in the middle 50% of the south edge on M3 and M5. The control port, the
 interrupt, ``ctrl_clk``, ``ctrl_rst_n`` and the scan ports (218 pins) lie on
 the west edge below the partition row, on M4. Signals route on M2 to M7
@@ -111,7 +111,7 @@ boundary comes straight off the crossing paths' slack, so the chip's clock
 plan must hold it within the window below. The window is read from the
 worst setup and hold slack of the paths from each clock to the other in
 the hand-off timing reports (``timing/analytics_engine.func.ss.rpt`` and
-``.ff.rpt``, final layout, run release-8), with ``ctrl_clk`` arriving later
+``.ff.rpt``, final layout, run release-9), with ``ctrl_clk`` arriving later
 than ``clk`` counted positive.
 
 .. list-table::
@@ -124,24 +124,24 @@ than ``clk`` counted positive.
      - ``ctrl_clk`` may be late by
      - ``ctrl_clk`` may be early by
    * - SS
-     - 175.7 / 45.6 ps
-     - 78.7 / 96.7 ps
-     - 45.6 ps
-     - 96.7 ps
+     - 181.6 / 67.8 ps
+     - 101.4 / 105.2 ps
+     - 67.8 ps
+     - 105.2 ps
    * - FF
-     - 532.5 / 42.2 ps
-     - 551.1 / 13.2 ps
-     - 42.2 ps
-     - 13.2 ps
+     - 545.9 / 51.4 ps
+     - 557.2 / 13.1 ps
+     - 51.4 ps
+     - 13.1 ps
 
 A later ``ctrl_clk`` takes from the hold slack of the paths into
 ``ctrl_clk``, and an earlier one from the hold slack of the paths into
 ``clk``. Setup leaves more room in both directions. The chip must
-therefore keep ``ctrl_clk`` within 13.2 ps before and 42.2 ps after
+therefore keep ``ctrl_clk`` within 13.1 ps before and 51.4 ps after
 ``clk`` at the block's pins, the FF figures. Inside the block sign-off
-reads the port registers of ``clk`` within 9.7 ps of their mean arrival
-at SS, 13.2 ps at TT and 12.3 ps at FF, and those of ``ctrl_clk`` within
-14.5, 10.2 and 8.0 ps (run release-8, against sign-off's 50 ps for
+reads the port registers of ``clk`` within 16.2 ps of their mean arrival
+at SS, 11.7 ps at TT and 9.0 ps at FF, and those of ``ctrl_clk`` within
+14.6, 10.4 and 9.0 ps (run release-9, against sign-off's 50 ps for
 ``clk`` and 100 ps for ``ctrl_clk``).
 
 ``rst_n`` is synchronous to ``clk`` and is also the buffer port's ARESETn.
@@ -163,14 +163,14 @@ no clock control of its own for the idle state.
 The block's supply pins are its M9 straps, 1.6 um wide, a VDD and a VSS
 strap in every 10.8 um across the whole die. The chip's grid must join
 them from above. The specification allows 3% of static drop on each
-supply, with 3 mW for every active memory. Sign-off measured 1.37% on VDD
+supply, with 3 mW for every active memory. Sign-off measured 1.35% on VDD
 and 1.27% on VSS inside the top, fed over its M9 pins with each partition
-at its own 25.49 mW, and 0.53% on each supply inside a partition from its
-own pins (run release-8). The chip's grid must therefore keep its own drop
-to the M9 straps within 1.10% on VDD (1.20% on VSS), so that each sum
-stays within 3%. The block draws 166.0 mW in the bench's workload at TT;
-with the clock running and no task queued its standard cells draw 6.0% of
-their full-load power.
+at its own 25.18 mW, and 0.57% on VDD and 0.59% on VSS inside a partition
+from its own pins (run release-9). The chip's grid must therefore keep its
+own drop to the M9 straps within 1.08% on VDD (1.14% on VSS), so that each
+sum stays within 3%. The block draws 164.7 mW in the bench's workload at
+TT; with the clock running and no task queued its standard cells draw 5.3%
+of their full-load power.
 
 6. Test
 =======
@@ -203,26 +203,26 @@ layout, so DRC and LVS stop at their pins.
 Sign-off's DRC runs the flow's KLayout deck for ASAP7 (the kit has no
 sign-off deck) on a sample of the die: 37 of the partition's 182 windows
 of 10 um and 325 of the top's 1,624 in one run, drawn by a seed. The
-partition's layout was also checked with two more seeds (77 distinct
-windows in all, run release-8), and the top's with the default seed only.
+partition's layout was also checked with two more seeds (75 distinct
+windows in all, run release-9), and the top's with the default seed only.
 The kit has no antenna rules, so sign-off's antenna check does not apply.
 Sign-off's LVS traces the GDS's metal and vias to every pin, supplies
 included, and holds each cell's layout to its library's; it extracts no
 device. At the top each partition is timed by its Liberty views; a flat timing run of both levels' netlists and
-parasitics at SS and FF in both modes confirms it (run release-8: setup
-+11.9 ps at SS, hold +6.2 ps at FF).
+parasitics at SS and FF in both modes confirms it (run release-9: setup
++14.9 ps at SS, hold +5.4 ps at FF).
 
 8. Limitations and open items
 =============================
 
-The engine holds 184,043 placed instances without fill, against the
+The engine holds 194,556 placed instances without fill, against the
 requirements' figure of about 115,000 and the goal of 180,000 of release
-1.1. The top's clock power (3.351 mW) and cell area (9,516.7 um2) are
+1.1. The top's clock power (3.205 mW) and cell area (9,573.6 um2) are
 above their goals (README, Section 1). The partition's hold slack is
-+6.7 ps at FF and the top's +7.6 ps. Completions that
++4.6 ps at FF and the top's +2.1 ps. Completions that
 wait to enter the completion queue together go in an order that the
 interface leaves free. The plan's bound on uneven MERGE is not met by
-every data set at a read latency of 10 cycles or less (implementation
-plan, Section 5). Mutants of both levels survive the bench, for the
+every data set at a read latency of 1 cycle: one of the 160 data sets of
+the MERGE probe exceeds it by 2 cycles (implementation plan, Section 5). Mutants of both levels survive the bench, for the
 reasons in the test plan, Section 5. The open items of the release stand
 in the README.
