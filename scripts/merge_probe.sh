@@ -8,9 +8,9 @@
 # uneven MERGE for each latency. The bench reports those as errors; any
 # other error, a missing count or a crash fails the probe. A second
 # argument names an RTL file and a sed script that edits it, which gives
-# the probe a bad input.
+# the probe a bad input. PROBE_SEED draws other data sets (11 by default).
 #
-#   scripts/merge_probe.sh OUT_DIR [RTL_FILE BAD_INPUT.sed]
+#   [PROBE_SEED=N] scripts/merge_probe.sh OUT_DIR [RTL_FILE BAD_INPUT.sed]
 
 set -euo pipefail
 
@@ -41,7 +41,7 @@ for file in "${rtl_files[@]}"; do
     fi
 done
 
-python3 tests/probe/merge_probe.py "$out" > "$out/generate.log"
+python3 tests/probe/merge_probe.py "$out" --seed "${PROBE_SEED:-11}" > "$out/generate.log"
 
 verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL \

@@ -89,9 +89,13 @@ module pe_read_req (
   logic [3:0]   lowest;
   logic [3:0]   open_runs;
   logic [3:0]   open_lowest;
+  logic [3:0]   streak;
   logic         settled;
   logic [6:0]   excess [4];
   logic [3:0]   least_excess;
+  logic [3:0]   idle_lowest;
+  logic [3:0]   others;
+  logic [3:0]   others_lowest;
   logic [7:0]   owed_change;
   logic         counted_q [2];
   logic [1:0]   counted_run_q [2];
@@ -130,9 +134,13 @@ module pe_read_req (
   // each choice is made as late as the bus allows. Below a latency of 16
   // cycles it goes to the run whose received records end at the lowest key,
   // since that run runs dry first, among the runs with less than four beats
-  // in flight. Above, it goes to the run with the least in flight over its
-  // share of the latency, the share following the runs of the last four
-  // records taken, and round robin among equals.
+  // in flight; a run that supplied the last four records taken may have the
+  // whole window in flight. Above, it goes to the run whose received records
+  // end lowest among the runs that the merge is not taking from, when none
+  // of its beats is in flight, so that the next run to be taken has records
+  // at hand; otherwise to the run with the least in flight over its share
+  // of the latency, the share following the runs of the last four records
+  // taken, and round robin among equals.
   assign unrequested = eligible_q & ~requested_q;
   assign measuring   = (timing_q || data_fire) && !counted_seen_q && !counted;
   assign due         = (owed_total_q == 8'd0) || ({owed_total_q, 2'b00} <= {2'b00, latency_q});
@@ -159,10 +167,14 @@ module pe_read_req (
 
     assign excess[run]    = 7'(owed_q[run]) - 7'(cap[run]);
     assign lowest[run]    = eligible_q[run] && ((lower_q[run] | ~eligible_q | (4'd1 << run)) == 4'hf);
-    assign open_runs[run] = eligible_q[run] && (owed_q[run] < 6'd4);
+    // a run that supplied the last four records taken may fill the whole
+    // window of beats in flight
+    assign streak[run]    = (history_count_q == 3'd4) && (share[run] == 3'd4);
+    assign open_runs[run] = eligible_q[run]
+                         && (owed_q[run] < ((streak[run] && window > 6'd4) ? window : 6'd4));
   end
 
-  // lowest last key among the runs with less than four beats in flight
+  // lowest last key among the open runs
   always_comb begin
     for (int run = 0; run < 4; run++) begin
       open_lowest[run] = open_runs[run];
@@ -172,6 +184,27 @@ module pe_read_req (
         end
       end
     end
+  end
+
+  // runs that supplied fewer than three of the last four records taken (all
+  // runs before four are taken), and the lowest last key among them
+  always_comb begin
+    for (int run = 0; run < 4; run++) begin
+      others[run] = eligible_q[run] && !(history_count_q == 3'd4 && share[run] >= 3'd3);
+    end
+    for (int run = 0; run < 4; run++) begin
+      others_lowest[run] = others[run];
+      for (int other = 0; other < 4; other++) begin
+        if (other != run && others[other] && lower_q[other][run]) begin
+          others_lowest[run] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // that run, when nothing of it is in flight
+  for (genvar run = 0; run < 4; run++) begin : g_idle
+    assign idle_lowest[run] = others_lowest[run] && (owed_q[run] == 6'd0);
   end
 
   always_comb begin
@@ -192,7 +225,7 @@ module pe_read_req (
     merge_run = rotation_run;
     for (int run = 3; run >= 0; run--) begin
       if (short_q ? ((open_runs != 4'd0) ? open_lowest[run] : lowest[run])
-                  : least_excess[run]) begin
+                  : ((idle_lowest != 4'd0) ? idle_lowest[run] : least_excess[run])) begin
         merge_run = 2'(run);
       end
     end
