@@ -506,12 +506,15 @@ foreach feed $feeds {
 # ---------------------------------------------------------------------------
 
 # The chains were stitched by place, before the tree. Neighbours behind
-# different leaves see tens of ps of skew, which hold repair would pay for
-# on nearly every hop. Each chain now takes its flops leaf by leaf, the
-# leaves in the order in which the chain first reached them, so that only
-# the hops between leaves see skew. Chains keep their flops and lengths.
-# The stitch's list stays as it is, for the placed layout; the new order
-# goes to a list of its own, which holds for every stage from here on.
+# different leaves share only the tree above their leaf buffers, and the
+# timing derates of the rest tell against hold, which hold repair would pay
+# for on nearly every hop; behind different clock gates they share only the
+# tree above the gates. Each chain now takes its flops leaf by leaf and its
+# leaves gate by gate: the leaves of one gate follow one another, in the
+# order in which the chain first reached them, and so do the gates. Chains
+# keep their flops and lengths. The stitch's list stays as it is, for the
+# placed layout; the new order goes to a list of its own, which holds for
+# every stage from here on.
 set chain_file $build_dir/scan_chains.txt
 set handle [open $chain_file r]
 set chains {}
@@ -527,6 +530,42 @@ foreach line [split [read $handle] \n] {
 close $handle
 if {![llength $chains]} {
     error "no scan chains in $chain_file"
+}
+
+# The clock gate above a leaf net, or none
+proc gate_of_leaf {leaf} {
+    set net [[ord::get_db_block] findNet $leaf]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# The leaves of a chain, gate by gate
+proc group_leaves {leaves} {
+    set groups [dict create]
+    dict for {leaf insts} $leaves {
+        dict lappend groups [gate_of_leaf $leaf] $leaf
+    }
+    set ordered [dict create]
+    dict for {gate names} $groups {
+        foreach leaf $names {
+            dict set ordered $leaf [dict get $leaves $leaf]
+        }
+    }
+    return $ordered
 }
 
 set handle [open $build_dir/scan_chains.cts.txt w]
@@ -549,7 +588,7 @@ foreach bit $chains {
         }
         dict lappend leaves $leaf $inst
     }
-    set order [concat {*}[dict values $leaves]]
+    set order [concat {*}[dict values [group_leaves $leaves]]]
     incr leaf_hops [expr {[dict size $leaves] - 1}]
 
     # The chain starts behind the scan input's port buffer; the file may
