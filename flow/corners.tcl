@@ -57,9 +57,7 @@ proc repair_hold {hold_margin setup_margin} {
     unset_dont_use [get_lib_cells $::hold_cells]
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
     set_dont_use [get_lib_cells $::hold_cells]
-    foreach {reference ports} $tightened {
-        set_input_delay -min 0 {*}$reference -add_delay $ports
-    }
+    restore_port_hold $tightened
 }
 
 # Setup repair to a margin, run only where it is missed.
@@ -112,7 +110,8 @@ proc restore_port_setup {tightened} {
     }
 }
 
-# Sets the minimum input delay of the listed inputs to sign times the
+# Sets the minimum input delay of the listed inputs to their constraint's
+# (port_hold_base, 0 unless the settings give it) plus sign times the
 # margin; returns the references and ports that it set.
 proc tighten_port_hold {sign} {
     if {![info exists ::port_hold_margin] || ![info exists ::port_hold_inputs]} {
@@ -125,11 +124,23 @@ proc tighten_port_hold {sign} {
             error "port_hold_inputs: no input matches $pattern"
         }
         set reference [at_mean_arrival $clock]
-        set_input_delay -min [expr {$sign * $::port_hold_margin}] {*}$reference -add_delay $ports
+        set_input_delay -min [expr {[port_hold_base] + $sign * $::port_hold_margin}] {*}$reference \
+            -add_delay $ports
         lappend tightened $reference $ports
-        puts "hold repair: [llength $ports] inputs of $clock held [expr {$sign * $::port_hold_margin}] ps from their reference"
+        puts "hold repair: [llength $ports] inputs of $clock held [expr {$sign * $::port_hold_margin}] ps from their constraint"
     }
     return $tightened
+}
+
+proc port_hold_base {} {
+    return [expr {[info exists ::port_hold_base] ? $::port_hold_base : 0}]
+}
+
+# Gives the inputs of tighten_port_hold their constraint's delay again
+proc restore_port_hold {tightened} {
+    foreach {reference ports} $tightened {
+        set_input_delay -min [port_hold_base] {*}$reference -add_delay $ports
+    }
 }
 
 # Slew, capacitance and fanout limits broken. The SDC holds the scan

@@ -103,6 +103,13 @@ proc port_register_moves {} {
                 lappend candidates $candidate
             }
         }
+        # A register behind a clock gate that drives it as a leaf has no
+        # buffered net to move to, and stays
+        if {![llength $candidates]} {
+            puts [format "port registers: %s %+.1f ps from the mean, no buffered net of its tree, kept" \
+                      [get_full_name $pin] $error]
+            continue
+        }
         lassign [$iterm getAvgXY] found x y
         lassign [nearest_tree_net $candidates $mean $x $y $::port_skew_distance_weight] net arrival
         puts [format "port registers: %s %+.1f ps from the mean, %s at %+.1f ps" \
@@ -150,11 +157,23 @@ if {[info exists port_skew_aim]} {
     port_register_moves
 }
 
+# Worst hold slack, with the inputs that the ECO holds earlier
+# (eco_port_hold_margin) taken that much earlier
+proc worst_hold {} {
+    if {![info exists ::eco_port_hold_margin]} {
+        return [sta::worst_slack -min]
+    }
+    set tightened [tighten_port_hold -1]
+    set slack [sta::worst_slack -min]
+    restore_port_hold $tightened
+    return $slack
+}
+
 # Hold keeps a margin, since flat timing of the engine reads a block's
 # hold a few ps worse than the block alone
 proc misses {} {
     return [expr {[misses_setup $::eco_setup_margin]
-                  || [sta::worst_slack -min] < $::eco_hold_margin
+                  || [worst_hold] < $::eco_hold_margin
                   || [electrical_violations] > 0}]
 }
 
@@ -170,6 +189,12 @@ proc placements {} {
     return $found
 }
 
+# A level may hold chosen inputs earlier in the ECO's hold repair alone
+# (port_hold_inputs), where sign-off reads their hold worse than the flow
+if {[info exists eco_port_hold_margin]} {
+    set port_hold_margin $eco_port_hold_margin
+}
+
 for {set round 1} {$round <= $eco_rounds && [misses]} {incr round} {
     set before [placements]
 
@@ -180,7 +205,7 @@ for {set round 1} {$round <= $eco_rounds && [misses]} {incr round} {
     mark_cells limit
     repair_setup $eco_setup_margin
     mark_cells setup
-    if {[sta::worst_slack -min] < $eco_hold_margin} {
+    if {[worst_hold] < $eco_hold_margin} {
         repair_hold $eco_hold_margin $eco_setup_margin
     }
     mark_cells hold

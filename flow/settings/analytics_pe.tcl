@@ -260,6 +260,18 @@ set eco_rounds             2
 set eco_setup_margin       0
 set eco_hold_margin        5
 
+# Sign-off takes the buffer port's clock reference at a register nearer
+# the tree's early branches than the flow does: on the layout of a5f438f
+# it took u_merge.head_q[2][103] (295.8 ps at SS) where the flow took
+# u_match.key_q[2][91] (304.7 ps), so hold from the read-data inputs read
+# 7.8 ps worse there and missed by 0.3 ps. The ECO's hold repair holds
+# these inputs 6 ps earlier than their constraints (a minimum input delay
+# of 20 ps); a margin of 10 ps in every repair took the partition's cell
+# area 50 um2 up.
+set eco_port_hold_margin   6
+set port_hold_inputs       {clk rddata_*}
+set port_hold_base         20
+
 # ---------------------------------------------------------------------------
 # Final
 # ---------------------------------------------------------------------------
