@@ -196,12 +196,8 @@ set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75
 # had taken two thirds of the tree
 set clock_tree_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_leaf_buffers     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-# Leaf clusters of up to 30 registers within 50 um. On the placed database
-# of release 1.4, with the chains taken gate by gate, sign-off's workload
-# read 3.119 mW of clock power against 3.226 with clusters of 20 within
-# 40 um (run recovery-8), the leaves' buffers drawing less.
-set clock_cluster_size     30
-set clock_cluster_diameter 50
+set clock_cluster_size     20
+set clock_cluster_diameter 40
 set clock_ndr              root_only
 
 # Bound on the skew that the tree builder spends on timing, in ps
