@@ -259,11 +259,14 @@ set hold_margin            10
 # a partition's corner once the band held fewer cells. At 15% the narrower
 # partitions' outline left one edge a track over the cut capacity, with
 # free tracks on it (GRT-9010), on the distribution bus's buffer chains
-# under the partitions' pins; at 12% the route has none, and detailed
-# routing ended without a marker.
+# under the partitions' pins; at 12% the route had none, and detailed
+# routing ended without a marker. With the partition views of 00f30f4
+# one edge in the band stood a track over the 12% cut again, with free
+# tracks (GRT-9010), at x = 381 um; the cut is 10%, which run recovery-5
+# routed clean.
 #                          layers  capacity cut
 set route_layer_adjustments {
-                           M2      0.12
+                           M2      0.10
                            M3-M7   0.00
 }
 
