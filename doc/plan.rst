@@ -228,9 +228,18 @@ left and room in its region:
   received records end at the lowest key, among the runs with fewer than
   four beats in flight, or among all runs if none has fewer. The merge
   passes the end of that run's records first, so that run runs dry first.
-* From 16 cycles, the burst goes to the run with the least in flight over
-  its share of the latency, and round-robin among equal runs. The share
-  is the run's part of the last four records taken (an even share before
+  A run that supplied each of the last four records taken may have the
+  whole window in flight (a quarter of the latency, in beats) instead of
+  four beats, so that during a long streak of one run no beat goes to a
+  run that the merge does not need yet.
+* From 16 cycles, the burst goes first to the run whose received records
+  end at the lowest key among the runs that supplied fewer than three of
+  the last four records taken (all runs before the merge has taken four),
+  when none of that run's beats is in flight: the merge is likely to take
+  from it next, and its records are then at hand when the current streak
+  ends. Otherwise it goes to the run with the least in flight over its
+  share of the latency, and round-robin among equal runs. The share is
+  the run's part of the last four records taken (an even share before
   the merge has taken four) of the beats that the latency covers.
 * While the latency is under 16 cycles, later bursts are one beat long, so
   that a burst for a run that is not needed costs the merge 4 cycles and
@@ -310,11 +319,18 @@ depends on the data. The bound is ``C_mrg + L + 2*N + Lb + D + 8*L``, and
 each further record of a run that supplies every output adds exactly 2
 cycles. The testbench holds every uneven MERGE that it runs to the bound,
 among them runs whose key ranges follow one another at ``L`` of 1 and of
-``L_max``, and output that changes run after every few records at ``L`` of
-1, 2, 5 and 10. The bound is not met by every data set at ``L`` = 1: in the
-probe of ``scripts/merge_probe.sh`` (160 data sets, 20 at each of eight
-latencies) one task at ``L`` = 1 takes 2 cycles more than the bound. Above
-``L_max`` the PE waits for data and no cycle count is specified.
+``L_max``, output that changes run after every few records at ``L`` of 1,
+2, 5, 10 and 20, and streaks of one length at ``L`` of 10 and 20. The
+bound is not met by every data set at ``L`` = 1. There the merge can
+stall for an interval when the run that wins next and the winner both
+wait for their next records, since the run-head buffer gives one record
+an interval and the merge does not know which of the two wins next. In
+the probe of ``scripts/merge_probe.sh`` (160 data sets, 20 at each of eight
+latencies) one task at ``L`` = 1 takes 2 cycles more than the bound; over
+the data sets of the probe's seeds 1 to 100 (16,000 tasks), 30 tasks at
+``L`` = 1, all with streaks of 1 to 9 records, take 2 to 6 cycles more,
+and none at a larger ``L``. Above ``L_max`` the PE waits for data and no
+cycle count is specified.
 
 5.1 Pipeline latencies
 ----------------------
