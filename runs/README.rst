@@ -621,6 +621,51 @@ the stage does not give.
      - 0
      - \-
 
+   * - merge-reads-2
+     - a5f438f
+     - PE
+     - bench: MERGE read-order variants against the uneven bound, the probe
+       at seeds 1 to 100
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - recovery-8
+     - 00f30f4
+     - PE, top
+     - scan chains by clock gate, clock clusters, sized roots; the
+       partition's read-data hold in the ECO
+     - +35.5
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 9,376.2
+   * - release-10
+     - b169167
+     - PE, top
+     - clean checkout: stopped in the top's ECO; partition FAIL on hold
+       (-0.3 ps)
+     - \-
+     - 0
+     - \-
+     - 0
+     - 0
+     - \-
+   * - release-11
+     - 36e9546
+     - PE, top
+     - clean checkout of 5e221da, carried on at 863cd98 and 36e9546 in
+       the same folder: both levels, sign-off, checks, hand-off
+     - +48.9
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - \-
+
 The records of these runs follow in this folder, one file a run;
 top-signoff-2 is recorded with top-signoff-1, pe-signoff-3 and pe-signoff-4
 with pe-signoff-2, top-route-3 with top-signoff-3, pe-signoff-6 and checks-1 with
@@ -628,7 +673,9 @@ top-signoff-4, every run from pe-signoff-7 to top-signoff-5 with
 top-signoff-6, and every run from top-route-9 to bench-5 with
 top-route-10. Runs rebuild-1, release-1, recovery-1 to -5 and release-2
 to -4 have records of their own, and release-5 to -7 share one;
-merge-reads-1, recovery-7 and release-9 have records of their own. The recovery runs are families of variants,
+merge-reads-1, recovery-7 and release-9 have records of their own, and so
+do merge-reads-2, recovery-8 and release-11, whose record also covers
+release-10. The recovery runs are families of variants,
 each built in a folder of its own from the working trees that led to the
 commit named. Their rows give the kept variant's figures at its last
 stage, but for recovery-2, whose row gives the global route of its
@@ -657,9 +704,11 @@ Release    Commit       Built from          Runs
                                             release-6 (ec57aab, cb83d0d)
                                             stopped
 1.3        5e2ae5b      9a8d303             release-8
-1.4        see README   06f27a6             release-9; a build of 59392cf
+1.4        4a54454      06f27a6             release-9; a build of 59392cf
                                             (run recovery-7) failed on the
                                             partition's cell area
+1.5        see README   36e9546             release-11; release-10
+                                            (b169167) stopped
 =========  ===========  ==================  ==========================================
 
 A tag made in an earlier session was not seen on the landed branch, so

@@ -4,32 +4,32 @@ analytics_engine,bench_idle_start_ns,6686.5
 analytics_engine,bench_load_end_ns,4180.5
 analytics_engine,bench_load_start_ns,315.5
 analytics_engine,bench_read_bytes_per_cycle,64
-analytics_engine,cell_area_um2,9573.61
-analytics_engine,core_area_um2,152723
-analytics_engine,die_area_um2,156313
+analytics_engine,cell_area_um2,9492.44
+analytics_engine,core_area_um2,152888
+analytics_engine,die_area_um2,156481
 analytics_engine,excepted_endpoints,102
 analytics_engine,exceptions,4
-analytics_engine,hold_slack_ns,0.002062
+analytics_engine,hold_slack_ns,0.005924
 analytics_engine,period_ns,1
-analytics_engine,power_mw,164.702
-analytics_engine,setup_slack_ns,0.056409
+analytics_engine,power_mw,164.73
+analytics_engine,setup_slack_ns,0.048934
 analytics_engine,synth_cells,34645
 analytics_engine,timed_endpoints,74022
-analytics_engine,wire_length_um,1.20533e+06
+analytics_engine,wire_length_um,1.24351e+06
 analytics_pe,bench_idle_end_ns,8886.5
 analytics_pe,bench_idle_start_ns,6686.5
 analytics_pe,bench_load_end_ns,4180.5
 analytics_pe,bench_load_start_ns,315.5
 analytics_pe,bench_read_bytes_per_cycle,64
-analytics_pe,cell_area_um2,5126.75
-analytics_pe,core_area_um2,15951.9
-analytics_pe,die_area_um2,17061.9
+analytics_pe,cell_area_um2,5130.34
+analytics_pe,core_area_um2,15972.6
+analytics_pe,die_area_um2,17083.2
 analytics_pe,excepted_endpoints,0
 analytics_pe,exceptions,2
-analytics_pe,hold_slack_ns,0.004568
+analytics_pe,hold_slack_ns,0.004128
 analytics_pe,period_ns,1
-analytics_pe,power_mw,25.1831
-analytics_pe,setup_slack_ns,0.040134
-analytics_pe,synth_cells,25758
+analytics_pe,power_mw,25.1949
+analytics_pe,setup_slack_ns,0.038782
+analytics_pe,synth_cells,26129
 analytics_pe,timed_endpoints,31836
-analytics_pe,wire_length_um,264776
+analytics_pe,wire_length_um,273346
