@@ -16,6 +16,13 @@ handoff``, which ``make signoff`` also reaches, into ``build/handoff/``.
 ``MANIFEST.txt`` there gives each file's size and SHA-256 and the commit
 it was built from. Nothing built is committed.
 
+The figures of this note come from run release-11, the build of release
+1.5, except where a figure names run release-9: the Liberty views' clock
+tree path (Section 1), the crossing window, the port registers' figures
+and the supply drop of Sections 4 and 5 were read from the hand-off
+reports of release 1.4 and were not read again on release 1.5's layout,
+whose top tree and partition differ.
+
 The hand-off views are listed below. ``<level>`` is ``analytics_engine`` or
 ``analytics_pe``, ``<c>`` is the corner (``ss``, ``tt`` or ``ff``) and
 ``<m>`` the mode (``func`` or ``shift``).
@@ -75,9 +82,9 @@ from 516 to 561 ps for ``ctrl_clk`` (run release-9).
 2. Outline and pins
 ===================
 
-The die is 552.420 x 282.960 um with the core 2.16 um inside it. The four
-partitions stand in one row along the north edge, each 129.492 x
-131.760 um, 10.04 um apart. The buffer port (``m_axi_*``, ``clk``, ``rst_n``, 1,217 pins) lies
+The die is 553.014 x 282.960 um with the core 2.16 um inside it. The four
+partitions stand in one row along the north edge, each 129.654 x
+131.760 um, 10.03 um apart. The buffer port (``m_axi_*``, ``clk``, ``rst_n``, 1,217 pins) lies
 in the middle 50% of the south edge on M3 and M5. The control port, the
 interrupt, ``ctrl_clk``, ``ctrl_rst_n`` and the scan ports (218 pins) lie on
 the west edge below the partition row, on M4. Signals route on M2 to M7
@@ -203,26 +210,27 @@ layout, so DRC and LVS stop at their pins.
 Sign-off's DRC runs the flow's KLayout deck for ASAP7 (the kit has no
 sign-off deck) on a sample of the die: 37 of the partition's 182 windows
 of 10 um and 325 of the top's 1,624 in one run, drawn by a seed. The
-partition's layout was also checked with two more seeds (75 distinct
-windows in all, run release-9), and the top's with the default seed only.
+partition's layout was also checked with two more seeds (73 distinct
+windows in all, run release-11), and the top's with the default seed only.
 The kit has no antenna rules, so sign-off's antenna check does not apply.
 Sign-off's LVS traces the GDS's metal and vias to every pin, supplies
 included, and holds each cell's layout to its library's; it extracts no
 device. At the top each partition is timed by its Liberty views; a flat timing run of both levels' netlists and
-parasitics at SS and FF in both modes confirms it (run release-9: setup
-+14.9 ps at SS, hold +5.4 ps at FF).
+parasitics at SS and FF in both modes confirms it (run release-11: setup
++23.0 ps at SS, hold +8.9 ps at FF).
 
 8. Limitations and open items
 =============================
 
-The engine holds 194,556 placed instances without fill, against the
+The engine holds 192,976 placed instances without fill, against the
 requirements' figure of about 115,000 and the goal of 180,000 of release
-1.1. The top's clock power (3.205 mW) and cell area (9,573.6 um2) are
-above their goals (README, Section 1). The partition's hold slack is
-+4.6 ps at FF and the top's +2.1 ps. Completions that
-wait to enter the completion queue together go in an order that the
-interface leaves free. The plan's bound on uneven MERGE is not met by
-every data set at a read latency of 1 cycle: one of the 160 data sets of
-the MERGE probe exceeds it by 2 cycles (implementation plan, Section 5). Mutants of both levels survive the bench, for the
+1.1. The top's clock power (3.291 mW) is above its goal of 3.20 (README,
+Section 1). The partition's hold slack is +4.1 ps and the top's +5.9 ps
+at FF. Completions that wait to enter the completion queue together go in
+an order that the interface leaves free. The plan's bound on uneven MERGE
+is not met by every data set at a read latency of 1 cycle: 30 of the
+16,000 data sets of the MERGE probe's seeds 1 to 100 exceed it, by 2 to 6
+cycles, all at that latency (implementation plan, Section 5). Mutants of
+both levels survive the bench, for the
 reasons in the test plan, Section 5. The open items of the release stand
 in the README.
