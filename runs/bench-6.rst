@@ -34,8 +34,11 @@ the ctrl_reset run on the copy as follows:
    run ctrl_reset: 2 errors, 5167 cycles
    BENCH FAIL
 
-The values are after_drain's destination, 0x0100050180. The same reads
-would show any other descriptor register that a reset left as written.
+The values are after_drain's destination, 0x0100050180. after_drain is a
+SUM, which leaves nonzero values before that reset only in the
+destination, source 0 and count 0 (``DESC_CTRL`` is written again in the
+reset's first cycle), so the reads show a lost reset of those three
+registers and not of the query address or of runs 1 to 3, which held 0.
 
 The top's function checks of CI (``--only
 lock,design,bench,mutants,coverage``, 8 jobs, 6 min 56 s) then passed on
