@@ -114,7 +114,7 @@ module analytics_pe #(
   logic         beat_valid;
   logic [1:0]   beat_run;
   logic         run_key_load;
-  logic [3:0]   run_key_not_above;
+  logic [3:0]   run_key_first;
 
   // Chains are stitched after placement
   assign scan_out = 8'd0;
@@ -222,7 +222,7 @@ module analytics_pe #(
     .beat_run         (rddata_run),
     .key_valid        (run_key_load),
     .key_run          (beat_run),
-    .key_not_above    (run_key_not_above),
+    .key_first        (run_key_first),
     .taken            (merge_taken),
     .rdreq_valid      (rdreq_valid),
     .rdreq_addr       (rdreq_addr),
@@ -286,7 +286,7 @@ module analytics_pe #(
     .query_high_key (beat_data[447:256]),
     .run_key_load   (run_key_load),
     .run_key_run    (beat_run),
-    .run_key_not_above (run_key_not_above),
+    .run_key_first  (run_key_first),
     .record_key     (record[191:0]),
     .record_valid   (record_valid),
     .stream_end     (stream_end),

@@ -18,7 +18,7 @@ module pe_match #(
   // MERGE keeps each run's last key received in entries 1, 3, 5 and 7
   input  logic         run_key_load,
   input  logic [1:0]   run_key_run,
-  output logic [3:0]   run_key_not_above,
+  output logic [3:0]   run_key_first,
 
   input  logic [191:0] record_key,
   input  logic         record_valid,
@@ -69,8 +69,14 @@ module pe_match #(
     end
   endfunction
 
+  // An equal key comes first only against a higher-numbered run, as the
+  // merge takes the lowest-numbered of equal heads first
   for (genvar run = 0; run < 4; run++) begin : g_run_key
-    assign run_key_not_above[run] = numeric(query_high_key) <= numeric(key_q[2*run + 1]);
+    logic tie_last;
+
+    assign tie_last           = run_key_run > 2'(run);
+    assign run_key_first[run] = {numeric(query_high_key), tie_last}
+                             <= {numeric(key_q[2*run + 1]), 1'b0};
   end
 
   // With no input records the results wait as long as the first record's

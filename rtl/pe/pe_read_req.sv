@@ -25,7 +25,7 @@ module pe_read_req (
   input  logic [1:0]   beat_run,
   input  logic         key_valid,
   input  logic [1:0]   key_run,
-  input  logic [3:0]   key_not_above,
+  input  logic [3:0]   key_first,
   input  logic [3:0]   taken,
 
   output logic         rdreq_valid,
@@ -90,6 +90,7 @@ module pe_read_req (
   logic [3:0]   open_runs;
   logic [3:0]   open_lowest;
   logic [3:0]   streak;
+  logic [3:0]   half;
   logic [6:0]   capped [4];
   logic         settled;
   logic [6:0]   excess [4];
@@ -133,18 +134,22 @@ module pe_read_req (
   // robin, since the merge needs every head. A later burst goes out only
   // while the beats owed arrive within the read latency seen so far, so that
   // each choice is made as late as the bus allows. Below a latency of 16
-  // cycles it goes to the run whose received records end at the lowest key,
-  // since that run runs dry first, among the runs with less than four beats
-  // in flight. Above, it goes first to the run whose received records end
+  // cycles it goes to the run whose received records end at the lowest key
+  // (equal keys in run order, as the merge takes them), since that run runs
+  // dry first, among the runs with less than four beats in flight. Above, it goes first to the run whose received records end
   // lowest among the runs that the merge is not taking from, when none of
   // its records is in flight or in staging, so that the next run to be
   // taken has records at hand; otherwise to the run with the least in
   // flight over its share of the latency, the share following the runs of
   // the last four records taken, and round robin among equals.
-  // A run that supplied each of the last four records taken may have two
-  // beats more than the window in flight. A burst falls due with the window
-  // in flight, and that run must then take it, or a long stretch of one run
-  // sends every few bursts to a run that the merge does not need.
+  // Below 16 cycles a run that supplied each of the last four records taken
+  // may have two beats more than the window in flight. A burst falls due
+  // with the window in flight, and that run must then take it, or a long
+  // stretch of one run sends every few bursts to a run that the merge does
+  // not need. From 16 cycles a run that supplied two or more of the last
+  // four records taken may have one burst more than its share in flight.
+  // Its share of the window is less than a burst, so otherwise a run that
+  // supplies half of the output gets only one burst in three.
   assign unrequested = eligible_q & ~requested_q;
   assign measuring   = (timing_q || data_fire) && !counted_seen_q && !counted;
   assign due         = (owed_total_q == 8'd0) || ({owed_total_q, 2'b00} <= {2'b00, latency_q});
@@ -164,11 +169,12 @@ module pe_read_req (
       end
     end
 
-    // a run that supplied each of the last four records taken
+    // a run that supplied all of the last four records taken, or half
     assign streak[run] = (history_count_q == 3'd4) && (share[run] == 3'd4);
+    assign half[run]   = (history_count_q == 3'd4) && (share[run] >= 3'd2);
 
-    // share of the window, saturated
-    assign capped[run] = 7'(({2'b00, window} * 8'(share[run])) >> 2) + (streak[run] ? 7'd2 : 7'd0);
+    // share of the window, and a burst more for half, saturated
+    assign capped[run] = 7'(({2'b00, window} * 8'(share[run])) >> 2) + (half[run] ? 7'd4 : 7'd0);
 
     // registered, as the share and the latency change slowly
     always_ff @(posedge clk) begin
@@ -408,9 +414,10 @@ module pe_read_req (
   // Last key received of each run, and their order
   // ---------------------------------------------------------------------------
 
-  // lower_q[a][b]: run a's received records end at a key no higher than
-  // run b's. A run with none received yet comes last, since its first
-  // burst is still on its way.
+  // lower_q[a][b]: the merge takes run a's last received key before run
+  // b's, that is at a lower key, or at an equal one when a is the
+  // lower-numbered run. A run with none received yet comes last, since its
+  // first burst is still on its way.
   always_ff @(posedge clk) begin
     if (reset_active || start) begin
       keyed_q <= 4'd0;
@@ -423,8 +430,8 @@ module pe_read_req (
       keyed_q[key_run] <= 1'b1;
       for (int other = 0; other < 4; other++) begin
         if (2'(other) != key_run) begin
-          lower_q[key_run][other] <= !keyed_q[other] || key_not_above[other];
-          lower_q[other][key_run] <= keyed_q[other] && !key_not_above[other];
+          lower_q[key_run][other] <= !keyed_q[other] || key_first[other];
+          lower_q[other][key_run] <= keyed_q[other] && !key_first[other];
         end
       end
     end
