@@ -32,7 +32,7 @@ CI_STAGE := detail_place
 # can start from an earlier one (make place-top PE_ABSTRACT_FROM=detail_place)
 PE_ABSTRACT_FROM := final
 
-.PHONY: merge-probe merge-misses pe-merge clock-report all tech synth-pe synth-top place-pe place-top abstract-pe abstract-top equiv-pe pictures \
+.PHONY: merge-probe merge-misses merge-streaks pe-merge clock-report all tech synth-pe synth-top place-pe place-top abstract-pe abstract-top equiv-pe pictures \
         equiv-pe-placed equiv-top ci ci-flow ci-function-pe ci-function-top ci-early-pe \
         ci-early-top ci-floorplan signoff clean design-files FORCE \
         checks xcheck scan-shift-pe scan-shift-top vt-share gated-share withdrawn flat-timing \
@@ -340,6 +340,11 @@ merge-probe:
 # while they stay above (README, known weaknesses)
 merge-misses:
 	PROBE_SELECT=tests/probe/misses_l1.txt scripts/merge_probe.sh build/checks/merge_misses
+
+# Four runs of 6,000 records in streaks of 1 to 9, each held to the bound;
+# fails while they stay above (README, known weaknesses)
+merge-streaks:
+	PROBE_LONG=1 scripts/merge_probe.sh build/checks/merge_streaks
 
 # Lone MERGE on PEs of 4, 8 and 12 query entries against the uneven bound
 pe-merge:

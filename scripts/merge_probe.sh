@@ -10,9 +10,11 @@
 # argument names an RTL file and a sed script that edits it, which gives
 # the probe a bad input. PROBE_SEED draws other data sets (11 by default).
 # PROBE_SELECT names a file of 'seed index' lines, which runs only those
-# data sets and holds each of them to the bound.
+# data sets and holds each of them to the bound. PROBE_LONG runs four runs
+# of 6,000 records in streaks of 1 to 9 at L of 1, 2, 5, 8 and 16, each
+# held to the bound.
 #
-#   [PROBE_SEED=N | PROBE_SELECT=FILE] scripts/merge_probe.sh OUT_DIR [RTL_FILE BAD_INPUT.sed]
+#   [PROBE_SEED=N | PROBE_SELECT=FILE | PROBE_LONG=1] scripts/merge_probe.sh OUT_DIR [RTL_FILE BAD_INPUT.sed]
 
 set -euo pipefail
 
@@ -44,7 +46,11 @@ for file in "${rtl_files[@]}"; do
 done
 
 select=${PROBE_SELECT:-}
-if [[ -n $select ]]; then
+if [[ -n ${PROBE_LONG:-} ]]; then
+    select="the long streaks"
+    python3 tests/probe/merge_probe.py "$out" --long-streaks > "$out/generate.log"
+    expected=5
+elif [[ -n $select ]]; then
     python3 tests/probe/merge_probe.py "$out" --select "$select" > "$out/generate.log"
     expected=$(grep -cv '^\s*\(#\|$\)' "$select")
 else

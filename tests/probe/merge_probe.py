@@ -82,10 +82,15 @@ def main():
     parser.add_argument("--seed", type=int, default=11)
     parser.add_argument("--select", type=Path,
                         help="file of 'seed index' lines: only those data sets, from their seeds")
+    parser.add_argument("--long-streaks", action="store_true",
+                        help="only four runs of 6,000 records in streaks of 1 to 9, at five latencies")
     arguments = parser.parse_args()
 
     c = g.Case("merge_probe", arguments.seed, 8000000, checks_cycles=True)
-    if arguments.select:
+    if arguments.long_streaks:
+        g.add_merge_short_streaks(c)
+        index = 5
+    elif arguments.select:
         chosen = {}
         for line in arguments.select.read_text().splitlines():
             fields = line.split("#")[0].split()
