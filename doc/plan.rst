@@ -322,7 +322,8 @@ does not wait for a write response. MERGE with short runs sends first
 bursts of fewer than 4 beats, which shortens its start.
 
 For MERGE whose output comes from the runs unevenly, the cycle count
-depends on the data. The bound is ``C_mrg + L + 2*N + Lb + D + 8*L``.
+depends on the data. The bound is ``C_mrg + L + 2*N + Lb + D + 8*L``, for
+runs in ascending key order; with an unsorted run the cycle count is free.
 When one run supplies every output, each further record of it adds
 exactly 2 cycles. When the other runs hold records whose keys lie above
 the dominant run's, the same holds once the other runs' regions have
