@@ -222,7 +222,9 @@ beat. It is held in the match unit's query table (entries 1, 3, 5 and 7),
 which MERGE does not use, and compared with the other runs' keys as the beat
 arrives. The table has at least eight entries whatever ``QUERY_ENTRIES`` is,
 so a PE built with 4 to 7 query entries keeps the runs' keys in entries that
-COUNT does not use. A run with no beat received yet counts as the highest. The choice
+COUNT does not use. A run with no beat received yet counts as the highest.
+Of two runs whose last keys are equal, the lower-numbered run counts as the
+lower, because the merge takes its records first. The choice
 is made as follows, a run being able to take a burst while it has records
 left and room in its region:
 
@@ -242,7 +244,10 @@ left and room in its region:
   least in flight over its share of the latency, and round-robin among
   equal runs. The share is the run's part of the last four records taken
   (an even share before the merge has taken four) of the beats that the
-  latency covers, and a run that supplied all four has two beats more.
+  latency covers, and a run that supplied two or more of the four has one
+  burst (4 beats) more. Without that burst a run that supplies half of the
+  output has a share of less than one burst, and while its burst is in
+  flight the next two go to other runs.
 * A burst falls due with the window in flight, so the run that the merge
   is taking from must have room for it. Otherwise, in a long stretch of one
   run, every few bursts go to a run that the merge does not take from,
@@ -330,24 +335,34 @@ the dominant run's, the same holds once the other runs' regions have
 filled, or have stopped taking bursts as they do with this read order:
 runs of 200 to 401 records against three runs of 20 or of 90, at ``L``
 from 1 to 80, added 2 cycles a record between counts of one parity (run
-merge-reads-3). The testbench holds every uneven MERGE that it runs to
-the bound, among them runs whose key ranges follow one another at ``L``
-of 1 and of ``L_max``, a run of 400 records below three runs of 90 at
-``L`` of 8, 16 and 30 and one of 1,000 at 8, output that changes run
-after every few records at ``L`` of 1, 2, 5, 10 and 20, and streaks of
-one length at ``L`` of 10 and 20. The PE bench holds four runs of 60 at
-``L`` = 1 to it on PEs of 4, 8 and 12 query entries.
+merge-reads-3). The testbench holds every uneven MERGE of its merge run
+to the bound, among them runs whose key ranges follow one another at
+``L`` of 1 and of ``L_max``, a run of 400 records below three runs of 90
+at ``L`` of 8, 16 and 30 and one of 1,000 at 8, output that changes run
+after every few records at ``L`` of 1, 2, 5, 10 and 20, streaks of one
+length at ``L`` of 10 and 20, a run that supplies every other record
+while three runs share the rest at ``L`` of 16, 18, 24 and 40, two runs
+that take turns below two others at 18, and four runs of one key at 1
+and 8. The PE bench holds four runs of 60 at ``L`` = 1 to it on PEs of
+4, 8 and 12 query entries.
 
-The bound is not met by every data set at ``L`` = 1. There the merge can
-stall for an interval when the run that wins next and the winner both
-wait for their next records, since the run-head buffer gives one record
-an interval and the merge does not know which of the two wins next. Over
-the data sets of the probe's seeds 1 to 100 (``scripts/merge_probe.sh``,
-16,000 tasks at eight latencies), 30 tasks at ``L`` = 1, all with streaks
-of 1 to 9 records, take 2 to 6 cycles more than the bound, and none at a
-larger ``L``; ``make merge-misses`` holds those 30 to the bound and fails.
-Above ``L_max`` the PE waits for data and no
-cycle count is specified.
+The bound is not met by every data set whose output changes run every
+few records. When a run's next record has not reached the run-head
+buffer as the run wins, its next register stays empty, and the merge
+stalls an interval when that run wins again, since the buffer gives one
+record an interval and every interval takes one. From 16 cycles the read
+order also guesses which run follows a streak, and a wrong guess leaves
+the merge waiting for a burst. Each such stall costs 2 cycles, and their
+number grows with the length of the runs. Over the data sets of the
+probe's seeds 1 to 100 (``scripts/merge_probe.sh``, 16,000 tasks of runs
+of up to 120 records at eight latencies), 30 tasks at ``L`` = 1 take 2 to
+6 cycles more than the bound, and none at a larger ``L``; ``make
+merge-misses`` holds those 30 to the bound and fails. Four runs of 6,000
+records in streaks of 1 to 9 take 64, 74, 44, 34 and 234 cycles more than
+the bound at ``L`` of 1, 2, 5, 8 and 16 (run merge-reads-4); ``make
+merge-streaks`` holds them to it and fails.
+
+Above ``L_max`` the PE waits for data and no cycle count is specified.
 
 5.1 Pipeline latencies
 ----------------------

@@ -730,6 +730,17 @@ the stage does not give.
      - \-
      - \-
      - \-
+   * - merge-reads-4
+     - eafff3b
+     - PE
+     - bench: MERGE read-order variants against half runs, equal keys and
+       long outputs of short streaks, the probe at seeds 1 to 100
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 The records of these runs follow in this folder, one file a run;
 top-signoff-2 is recorded with top-signoff-1, pe-signoff-3 and pe-signoff-4
@@ -741,7 +752,8 @@ to -4 have records of their own, and release-5 to -7 share one;
 merge-reads-1, recovery-7 and release-9 have records of their own, and so
 do merge-reads-2, recovery-8 and release-11, whose record also covers
 release-10, and merge-reads-3, recovery-9 and release-14, whose record
-also covers release-12 and release-13; bench-6 has a record of its own. The recovery runs are families of variants,
+also covers release-12 and release-13; bench-6 and merge-reads-4 have
+records of their own. The recovery runs are families of variants,
 each built in a folder of its own from the working trees that led to the
 commit named. Their rows give the kept variant's figures at its last
 stage, but for recovery-2, whose row gives the global route of its
