@@ -157,6 +157,88 @@ if {[info exists port_skew_aim]} {
     port_register_moves
 }
 
+# ---------------------------------------------------------------------------
+# Registers on a slow clock edge
+# ---------------------------------------------------------------------------
+
+# Sign-off holds every register's clock pin within 60 ps of slew at TT.
+# A port register moved to a trunk net can sit far from the buffer that
+# drives it: u_reset_regs.pe_rst_n[3], 74 um from a trunk buffer of the
+# top, read 114 ps (run release-15). Where the settings give
+# clock_pin_slew_aim (ps, at SS), a register over it gets a buffer of its
+# own (clock_pin_buffer) beside it. The buffer taps the net of a tree
+# builder's buffer (clkbuf_*) in the register's tree whose arrival, with
+# clock_pin_buffer_delay (ps) added, is nearest the registers' mean, with
+# clock_pin_distance_weight (ps per um) on the distance, since a long wire
+# to the buffer delays the edge more than the driver's arrival shows. Only
+# the new buffers move in the legalization.
+proc slow_clock_pins {} {
+    set found {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[get_property [$pin instance] is_macro]} {
+            continue
+        }
+        set slew [get_property $pin slew_max_rise]
+        if {$slew > $::clock_pin_slew_aim} {
+            puts [format "slow clock pins: %s %.1f ps" [get_full_name $pin] $slew]
+            lappend found $pin
+        }
+    }
+    return $found
+}
+
+if {[info exists clock_pin_slew_aim]} {
+    set slow [slow_clock_pins]
+    if {[llength $slow]} {
+        global_route -start_incremental
+        set master [[ord::get_db] findMaster $clock_pin_buffer]
+        set before [$block getInsts]
+        set touched [dict create]
+        set index 0
+        foreach pin $slow {
+            set clock [get_full_name [get_property $pin clocks]]
+            set mean [mean_register_arrival $clock]
+            set iterm [$block findITerm [get_full_name $pin]]
+            set old_net [$iterm getNet]
+            set candidates {}
+            foreach candidate [tree_nets_below [[tree_root_net $old_net] getName]] {
+                if {[string match clkbuf_* [[[lindex $candidate 1] getInst] getName]]} {
+                    lappend candidates $candidate
+                }
+            }
+            lassign [$iterm getAvgXY] found x y
+            lassign [nearest_tree_net $candidates [expr {$mean - $clock_pin_buffer_delay}] $x $y \
+                         $clock_pin_distance_weight] net arrival
+            set buffer [buffer_group $net [list [list $x $y $iterm]] $master clkslew_$index]
+            set output [[$buffer findITerm Y] getNet]
+            $output setSigType CLOCK
+            puts [format "slow clock pins: %s behind %s on %s at %+.1f ps" [get_full_name $pin] \
+                      [$buffer getName] [$net getName] [expr {$arrival - $mean}]]
+            foreach changed_net [list $old_net $net $output] {
+                dict set touched [$changed_net getName] $changed_net
+            }
+            incr index
+        }
+        mark_cells tree
+
+        set locked {}
+        foreach inst $before {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        route_again [dict values $touched] "slow clock pins"
+        set changed 1
+        report_stage eco_slew
+        slow_clock_pins
+    }
+}
+
 # Worst hold slack, with the inputs that the ECO holds earlier
 # (eco_port_hold_margin) taken that much earlier
 proc worst_hold {} {

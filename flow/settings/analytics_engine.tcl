@@ -345,6 +345,18 @@ set port_skew_aim             26
 set port_skew_passes          2
 set port_skew_distance_weight 0.5
 
+# Registers whose clock pin slews slower than this at SS, in ps, after the
+# port registers' moves get a buffer of their own. Sign-off allows 60 ps
+# at TT, and the top's leaves read up to 70 ps at SS for 47 at TT. The
+# buffer's delay is taken as 30 ps in choosing the net that it taps, and
+# each um to that net's driver as 1.5 ps: the port registers' weight of
+# 0.5 chose a trunk net 74 um away, and the register behind the buffer
+# came out 75 ps late.
+set clock_pin_slew_aim        85
+set clock_pin_buffer          BUFx4_ASAP7_75t_L
+set clock_pin_buffer_delay    30
+set clock_pin_distance_weight 1.5
+
 # ---------------------------------------------------------------------------
 # Final
 # ---------------------------------------------------------------------------
