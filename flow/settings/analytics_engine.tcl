@@ -280,8 +280,12 @@ set antenna_margin         10
 
 # Margins of the repair on the global routes, in ps. The band under the
 # partitions has no track to spare, so only what misses is repaired and
-# the ECO closes the rest on extracted wires.
-set route_setup_margin     0
+# the ECO closes the rest on extracted wires. The global routes read the
+# worst setup paths about 30 ps slower than the extraction after detailed
+# routing (+14.1 ps after the repair, +46.4 ps routed, run release-15),
+# and repairing every path that they read as missing sized up 4,028
+# cells for 18 paths into u_pe3 and took the cell area over its goal.
+set route_setup_margin     -30
 set route_hold_margin      0
 
 # Detailed routing starts only from a global route without overflow.
@@ -291,7 +295,7 @@ set route_hold_margin      0
 set route_overflow_allowed 0
 
 # Detailed routing starts only from timing this close, in ps
-set route_setup_floor      -20
+set route_setup_floor      -40
 set route_hold_floor       -10
 
 # Buffer in front of each half of a net's loads where sizing leaves a
