@@ -741,6 +741,41 @@ the stage does not give.
      - \-
      - \-
      - \-
+   * - bench-7
+     - d8ae557
+     - PE, top RTL
+     - bench, coverage and mutant checks with the read-order tasks on
+       ``u_pe1`` to ``u_pe3``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - release-15
+     - cfb29da
+     - PE, top
+     - clean checkout: partition SIGNOFF PASS; the top FAIL on one
+       register's clock slew (114.13 ps at TT) and its cell area (9,511
+       um2)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+   * - release-15
+     - ddeef9d
+     - PE, top
+     - the same folder at 2791975 and ddeef9d: the ECO's buffer for a
+       slow register clock, the global routes' setup repair below -30 ps;
+       both levels, sign-off, checks, hand-off
+     - +52.4
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - \-
 
 The records of these runs follow in this folder, one file a run;
 top-signoff-2 is recorded with top-signoff-1, pe-signoff-3 and pe-signoff-4
@@ -752,8 +787,8 @@ to -4 have records of their own, and release-5 to -7 share one;
 merge-reads-1, recovery-7 and release-9 have records of their own, and so
 do merge-reads-2, recovery-8 and release-11, whose record also covers
 release-10, and merge-reads-3, recovery-9 and release-14, whose record
-also covers release-12 and release-13; bench-6 and merge-reads-4 have
-records of their own. The recovery runs are families of variants,
+also covers release-12 and release-13; bench-6, merge-reads-4 and
+release-15 have records of their own, and release-15's covers bench-7. The recovery runs are families of variants,
 each built in a folder of its own from the working trees that led to the
 commit named. Their rows give the kept variant's figures at its last
 stage, but for recovery-2, whose row gives the global route of its
@@ -787,9 +822,11 @@ Release    Commit       Built from          Runs
                                             partition's cell area
 1.5        bd2e307      36e9546             release-11; release-10
                                             (b169167) stopped
-1.6        see README   b2bede5             release-14; release-12
+1.6        7d6995f      b2bede5             release-14; release-12
                                             (125419b) and release-13
                                             (4e550c2) stopped
+1.7        see README   ddeef9d             release-15, first at cfb29da
+                                            and carried on at 2791975
 =========  ===========  ==================  ==========================================
 
 A tag made in an earlier session was not seen on the landed branch, so
