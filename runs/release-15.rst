@@ -29,15 +29,16 @@ ended at 06:40 in SIGNOFF FAIL on two checks:
 
 The build was carried on in the same folder at two later commits, each
 taking in a fix below: 2791975 from 06:49 (the clock of the two reset
-registers; the build was stopped during the top's sign-off once the cell area was seen to
-stay over its goal) and ddeef9d from 07:18 (the setup repair on the global
-routes). At each, make redid what the changed files feed: the partition's
-ECO stage, whose database came out the same, so that its final stage and
-abstract stood, its sign-off with the bench of d8ae557, and the top from
-its floorplan. Make ended with exit status 0 at 08:48. The partition's
+registers) and ddeef9d from 07:18 (the setup repair on the global routes).
+At 2791975 make redid the partition's ECO stage, whose database came out
+the same, so that its final stage and abstract stood, the partition's
+sign-off with the bench of d8ae557, and the top from its floorplan; that
+pass was stopped during the top's sign-off once its cell area was seen to
+stay over the goal. At ddeef9d make redid the top from its floorplan and
+its sign-off. Make ended with exit status 0 at 08:48. The partition's
 release run was repeated at 2791975 with the new bench, and its DRC with
 seeds 2 and 3 ran on the partition's final layout, which no later commit
-changed. ``make pictures`` ran after the top's sign-off.
+changed. ``make pictures`` ran on the final layouts of both levels.
 
 2. The reset registers' clock
 =============================
@@ -118,8 +119,8 @@ slow-clock step of the ECO found nothing.
      - 15.1 ps
      - 44.8 ps
    * - Static IR drop
-     - 0.60% (VDD)
-     - 1.35% (VDD)
+     - 0.59% (VDD), 0.60% (VSS)
+     - 1.35% (VDD), 1.27% (VSS)
    * - Power in the workload
      - 25.13 mW
      - 164.3 mW
