@@ -230,8 +230,10 @@ module analytics_pe #(
     .rdreq_run        (rdreq_run)
   );
 
-  // A MERGE beat's upper key joins the order of the runs. An odd run's last
-  // beat has no upper record, but that run needs no more reads.
+  // A MERGE beat's lower key joins the order of the runs: when the merge
+  // takes that record, the run's last record received moves to its head
+  // register and the next one must be at hand. An odd run's last beat has
+  // only its lower record, and that run needs no more reads.
   assign run_key_load = beat_valid && merge_mode;
 
   // Staging buffer

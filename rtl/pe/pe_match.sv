@@ -15,7 +15,8 @@ module pe_match #(
   input  logic [191:0] query_low_key,
   input  logic [191:0] query_high_key,
 
-  // MERGE keeps each run's last key received in entries 1, 3, 5 and 7
+  // MERGE keeps the lower key of each run's last beat in entries 0, 2, 4
+  // and 6
   input  logic         run_key_load,
   input  logic [1:0]   run_key_run,
   output logic [3:0]   run_key_first,
@@ -31,8 +32,9 @@ module pe_match #(
   output logic         done
 );
 
-  // MERGE keeps each run's last key in entries 1, 3, 5 and 7, so the key
-  // table has at least eight entries whatever the query count
+  // MERGE keeps the lower key of each run's last beat in entries 0, 2, 4
+  // and 6, which load the lower key in COUNT too, so the key table has at
+  // least eight entries whatever the query count
   localparam int KEY_ENTRIES = (QUERY_ENTRIES > 8) ? QUERY_ENTRIES : 8;
 
   logic [191:0]             key_q [KEY_ENTRIES];
@@ -55,13 +57,13 @@ module pe_match #(
     for (int entry = 0; entry < KEY_ENTRIES; entry++) begin
       if (entry < QUERY_ENTRIES && query_load && loaded_beats_q == 4'(entry / 2)) begin
         key_q[entry] <= (entry % 2 == 1) ? query_high_key : query_low_key;
-      end else if (entry % 2 == 1 && entry < 8 && run_key_load && run_key_run == 2'(entry / 2)) begin
-        key_q[entry] <= query_high_key;
+      end else if (entry % 2 == 0 && entry < 8 && run_key_load && run_key_run == 2'(entry / 2)) begin
+        key_q[entry] <= query_low_key;
       end
     end
   end
 
-  // A beat's upper key against each run's last key, as numbers with byte 0
+  // A beat's lower key against each run's, as numbers with byte 0
   // most significant
   function automatic logic [191:0] numeric(input logic [191:0] bytes);
     for (int index = 0; index < 24; index++) begin
@@ -75,8 +77,8 @@ module pe_match #(
     logic tie_last;
 
     assign tie_last           = run_key_run > 2'(run);
-    assign run_key_first[run] = {numeric(query_high_key), tie_last}
-                             <= {numeric(key_q[2*run + 1]), 1'b0};
+    assign run_key_first[run] = {numeric(query_low_key), tie_last}
+                             <= {numeric(key_q[2*run]), 1'b0};
   end
 
   // With no input records the results wait as long as the first record's

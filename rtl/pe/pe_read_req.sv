@@ -95,9 +95,6 @@ module pe_read_req (
   logic         settled;
   logic [6:0]   excess [4];
   logic [3:0]   least_excess;
-  logic [3:0]   idle_lowest;
-  logic [3:0]   others;
-  logic [3:0]   others_lowest;
   logic [7:0]   owed_change;
   logic         counted_q [2];
   logic [1:0]   counted_run_q [2];
@@ -133,23 +130,27 @@ module pe_read_req (
   // and the merge loses that time. The first burst of every run goes round
   // robin, since the merge needs every head. A later burst goes out only
   // while the beats owed arrive within the read latency seen so far, so that
-  // each choice is made as late as the bus allows. Below a latency of 16
-  // cycles it goes to the run whose received records end at the lowest key
-  // (equal keys in run order, as the merge takes them), since that run runs
-  // dry first, among the runs with less than four beats in flight. Above, it goes first to the run whose received records end
-  // lowest among the runs that the merge is not taking from, when none of
-  // its records is in flight or in staging, so that the next run to be
-  // taken has records at hand; otherwise to the run with the least in
-  // flight over its share of the latency, the share following the runs of
-  // the last four records taken, and round robin among equals.
-  // Below 16 cycles a run that supplied each of the last four records taken
-  // may have two beats more than the window in flight. A burst falls due
-  // with the window in flight, and that run must then take it, or a long
-  // stretch of one run sends every few bursts to a run that the merge does
-  // not need. From 16 cycles a run that supplied two or more of the last
-  // four records taken may have one burst more than its share in flight.
-  // Its share of the window is less than a burst, so otherwise a run that
-  // supplies half of the output gets only one burst in three.
+  // each choice is made as late as the bus allows. It goes to the open run
+  // whose last beat's lower key is the lowest (equal keys in run order, as
+  // the merge takes them): when the merge takes that record, the run's last
+  // record received moves to its head register, and its next record must be
+  // at hand by then. A run is open while its beats in flight are below a
+  // limit, since the keys of those beats are not known yet:
+  // * below a latency of 16 cycles, fewer than four beats;
+  // * from 16 cycles, none, or fewer than five (one burst) for a run that
+  //   supplied two or more of the last four records taken, since a run that
+  //   supplies half of the output needs a burst while its last one is in
+  //   flight;
+  // * at either latency, two beats more than the window for a run that
+  //   supplied each of the last four records taken, where that is more. A
+  //   burst falls due with the window in flight, and that run must then take
+  //   it, or a long stretch of one run sends every few bursts to a run that
+  //   the merge does not need.
+  // With no run open, the burst goes to the lowest run below 16 cycles, and
+  // from 16 cycles to the run with the least in flight over its share of the
+  // latency, round robin among equals. The share follows the runs of the
+  // last four records taken, and a run that supplied two or more of them may
+  // have one burst more than its share.
   assign unrequested = eligible_q & ~requested_q;
   assign measuring   = (timing_q || data_fire) && !counted_seen_q && !counted;
   assign due         = (owed_total_q == 8'd0) || ({owed_total_q, 2'b00} <= {2'b00, latency_q});
@@ -184,10 +185,11 @@ module pe_read_req (
     assign excess[run]    = 7'(owed_q[run]) - 7'(cap[run]);
     assign lowest[run]    = eligible_q[run] && ((lower_q[run] | ~eligible_q | (4'd1 << run)) == 4'hf);
     assign open_runs[run] = eligible_q[run]
-                         && (owed_q[run] < ((streak[run] && window > 6'd2) ? window + 6'd2 : 6'd4));
+                         && (owed_q[run] < ((streak[run] && window > 6'd2) ? window + 6'd2
+                                            : short_q ? 6'd4 : half[run] ? 6'd5 : 6'd1));
   end
 
-  // lowest last key among the open runs
+  // lowest key among the open runs
   always_comb begin
     for (int run = 0; run < 4; run++) begin
       open_lowest[run] = open_runs[run];
@@ -197,27 +199,6 @@ module pe_read_req (
         end
       end
     end
-  end
-
-  // lowest last key among the runs that supplied fewer than three of the
-  // last four records taken (all runs before four are taken)
-  always_comb begin
-    for (int run = 0; run < 4; run++) begin
-      others[run] = eligible_q[run] && !(history_count_q == 3'd4 && share[run] >= 3'd3);
-    end
-    for (int run = 0; run < 4; run++) begin
-      others_lowest[run] = others[run];
-      for (int other = 0; other < 4; other++) begin
-        if (other != run && others[other] && lower_q[other][run]) begin
-          others_lowest[run] = 1'b0;
-        end
-      end
-    end
-  end
-
-  // that run, with nothing in flight or in staging
-  for (genvar run = 0; run < 4; run++) begin : g_idle
-    assign idle_lowest[run] = others_lowest[run] && (reserved_q[run] == 9'd0);
   end
 
   always_comb begin
@@ -237,8 +218,7 @@ module pe_read_req (
   always_comb begin
     merge_run = rotation_run;
     for (int run = 3; run >= 0; run--) begin
-      if (short_q ? ((open_runs != 4'd0) ? open_lowest[run] : lowest[run])
-                  : ((idle_lowest != 4'd0) ? idle_lowest[run] : least_excess[run])) begin
+      if ((open_runs != 4'd0) ? open_lowest[run] : short_q ? lowest[run] : least_excess[run]) begin
         merge_run = 2'(run);
       end
     end
@@ -411,13 +391,13 @@ module pe_read_req (
   end
 
   // ---------------------------------------------------------------------------
-  // Last key received of each run, and their order
+  // Lower key of each run's last beat, and their order
   // ---------------------------------------------------------------------------
 
-  // lower_q[a][b]: the merge takes run a's last received key before run
-  // b's, that is at a lower key, or at an equal one when a is the
-  // lower-numbered run. A run with none received yet comes last, since its
-  // first burst is still on its way.
+  // lower_q[a][b]: the merge takes the lower record of run a's last beat
+  // before that of run b's, that is at a lower key, or at an equal one when
+  // a is the lower-numbered run. A run with none received yet comes last,
+  // since its first burst is still on its way.
   always_ff @(posedge clk) begin
     if (reset_active || start) begin
       keyed_q <= 4'd0;
