@@ -305,7 +305,8 @@ ci-floorplan: build/$(PE)/$(CI_STAGE).odb
 # ---------------------------------------------------------------------------
 
 checks: xcheck root-gate scan-shift-pe scan-shift-top vt-share gated-share withdrawn flat-timing \
-        idle-power floorplan-check count-instances stall-lines cycle-counts
+        idle-power floorplan-check count-instances stall-lines cycle-counts merge-probe merge-misses \
+        merge-streaks
 
 # Outline, utilization, aspect, channels, keep-outs, pins, layers and scan
 # stitch of each routed level
@@ -332,17 +333,17 @@ cycle-counts:
 stall-lines:
 	scripts/check_stall_lines.sh build/checks/stall_lines
 
-# Uneven MERGE counts against the plan's bound, outside checks and CI
+# 160 uneven MERGEs of the probe, each held to the plan's bound
 merge-probe:
 	scripts/merge_probe.sh build/checks/merge_probe
 
-# The probe's data sets above the bound at L = 1, each held to it; fails
-# while they stay above (README, known weaknesses)
+# The 30 probe data sets at L = 1 that release 1.7 took above the bound,
+# each held to it
 merge-misses:
 	PROBE_SELECT=tests/probe/misses_l1.txt scripts/merge_probe.sh build/checks/merge_misses
 
-# Four runs of 6,000 records in streaks of 1 to 9, each held to the bound;
-# fails while they stay above (README, known weaknesses)
+# Four runs of 6,000 records in streaks of 1 to 9 at five latencies, each
+# held to the bound
 merge-streaks:
 	PROBE_LONG=1 scripts/merge_probe.sh build/checks/merge_streaks
 

@@ -4,15 +4,14 @@
 # ===========================================================================
 # Runs the testbench on 160 lone MERGEs whose output moves between runs in
 # streaks, with one run supplying most records, or as fill patterns, at
-# read latencies from 1 to L_max, and counts the tasks above the bound of
-# uneven MERGE for each latency. The bench reports those as errors; any
-# other error, a missing count or a crash fails the probe. A second
-# argument names an RTL file and a sed script that edits it, which gives
-# the probe a bad input. PROBE_SEED draws other data sets (11 by default).
-# PROBE_SELECT names a file of 'seed index' lines, which runs only those
-# data sets and holds each of them to the bound. PROBE_LONG runs four runs
-# of 6,000 records in streaks of 1 to 9 at L of 1, 2, 5, 8 and 16, each
-# held to the bound.
+# read latencies from 1 to L_max, counts the tasks above the bound of
+# uneven MERGE for each latency, and fails if there is one. The bench
+# reports those as errors; any other error, a missing count or a crash
+# fails the probe too. A second argument names an RTL file and a sed script
+# that edits it, which gives the probe a bad input. PROBE_SEED draws other
+# data sets (11 by default). PROBE_SELECT names a file of 'seed index'
+# lines, which runs only those data sets. PROBE_LONG runs four runs of
+# 6,000 records in streaks of 1 to 9 at L of 1, 2, 5, 8 and 16.
 #
 #   [PROBE_SEED=N | PROBE_SELECT=FILE | PROBE_LONG=1] scripts/merge_probe.sh OUT_DIR [RTL_FILE BAD_INPUT.sed]
 
@@ -54,6 +53,7 @@ elif [[ -n $select ]]; then
     python3 tests/probe/merge_probe.py "$out" --select "$select" > "$out/generate.log"
     expected=$(grep -cv '^\s*\(#\|$\)' "$select")
 else
+    select="seed ${PROBE_SEED:-11}"
     python3 tests/probe/merge_probe.py "$out" --seed "${PROBE_SEED:-11}" > "$out/generate.log"
     expected=160
 fi
@@ -107,11 +107,8 @@ for latency in sorted(tasks):
 if failed:
     sys.exit(1)
 total = sum(len(excess) for excess in over.values())
-if select:
-    if total:
-        print(f"MERGE PROBE FAIL: {total} of {count} data sets of {select} above the bound of uneven MERGE")
-        sys.exit(1)
-    print(f"MERGE PROBE PASS: every one of the {count} data sets of {select} within the bound")
-    sys.exit(0)
-print(f"MERGE PROBE DONE: {total} of {count} tasks above the bound of uneven MERGE")
+if total:
+    print(f"MERGE PROBE FAIL: {total} of {count} data sets ({select}) above the bound of uneven MERGE")
+    sys.exit(1)
+print(f"MERGE PROBE PASS: every one of the {count} data sets ({select}) within the bound")
 PYTHON
