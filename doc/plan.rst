@@ -217,46 +217,49 @@ due, so a PE never stops reading while a run has records left. A beat
 counts against the beats owed two cycles after it arrives, once its key has
 joined the order of the runs below.
 
-Each run's last key received is the key of the upper record of its last
-beat. It is held in the match unit's query table (entries 1, 3, 5 and 7),
-which MERGE does not use, and compared with the other runs' keys as the beat
-arrives. The table has at least eight entries whatever ``QUERY_ENTRIES`` is,
-so a PE built with 4 to 7 query entries keeps the runs' keys in entries that
-COUNT does not use. A run with no beat received yet counts as the highest.
-Of two runs whose last keys are equal, the lower-numbered run counts as the
-lower, because the merge takes its records first. The choice
-is made as follows, a run being able to take a burst while it has records
-left and room in its region:
+Each run's key in the read order is the key of the lower record of its
+last beat: when the merge takes that record, the run's last record
+received moves to its head register, and the run's next record must then
+be in the run-head buffer, or the next register stays empty and the merge
+stalls an interval when the run wins again, since the buffer gives one
+record an interval and every interval takes one. The key is held in the
+match unit's query table (entries 0, 2, 4 and 6, which load a beat's lower
+key in COUNT too), which MERGE does not use otherwise, and compared with
+the other runs' keys as the beat arrives. The table has at least eight
+entries whatever ``QUERY_ENTRIES`` is, so a PE built with 4 to 7 query
+entries keeps the runs' keys. A run with no beat received yet counts as
+the highest. Of two runs whose keys are equal, the lower-numbered run
+counts as the lower, because the merge takes its records first. The
+burst goes to the open run with the lowest key, a run being able to take
+a burst while it has records left and room in its region. A run is open
+while its beats in flight, whose keys are not known yet, stay below a
+limit:
 
-* While the latency is under 16 cycles, the burst goes to the run whose
-  received records end at the lowest key, among the runs with fewer than
-  four beats in flight, or among all runs if none has fewer. The merge
-  passes the end of that run's records first, so that run runs dry first.
-  A run that supplied each of the last four records taken may have two
-  beats more than the window in flight (the window is a quarter of the
-  latency, in beats) where that exceeds four beats.
-* From 16 cycles, the burst goes first to the run whose received records
-  end at the lowest key among the runs that supplied fewer than three of
-  the last four records taken (all runs before the merge has taken four),
-  when none of that run's records is in flight or in its staging region:
-  the merge is likely to take from it next, and its records are then at
-  hand when the current streak ends. Otherwise it goes to the run with the
-  least in flight over its share of the latency, and round-robin among
-  equal runs. The share is the run's part of the last four records taken
-  (an even share before the merge has taken four) of the beats that the
-  latency covers, and a run that supplied two or more of the four has one
-  burst (4 beats) more. Without that burst a run that supplies half of the
-  output has a share of less than one burst, and while its burst is in
-  flight the next two go to other runs.
-* A burst falls due with the window in flight, so the run that the merge
-  is taking from must have room for it. Otherwise, in a long stretch of one
-  run, every few bursts go to a run that the merge does not take from,
-  each costing the merge 4 cycles a beat. For the same reason a run with
-  records in staging gets no burst ahead of its share.
-* While the latency is under 16 cycles, later bursts are one beat long, so
-  that a burst for a run that is not needed costs the merge 4 cycles and
-  not 16. No later burst goes out before the latency is known to be under
-  16 cycles or not.
+* While the latency is under 16 cycles, fewer than four beats.
+* From 16 cycles, none, or at most four (one burst) for a run that
+  supplied two or more of the last four records taken: a run that
+  supplies half of the output needs its next burst while the last one is
+  in flight.
+* At either latency, fewer than the window (a quarter of the latency, in
+  beats) plus two for a run that supplied each of the last four records
+  taken, when the window is more than two beats. A burst falls due
+  with the window in flight, so the run that the merge is taking must
+  have room for it; otherwise, in a long stretch of one run, every few
+  bursts go to a run that the merge does not take from, each costing the
+  merge 4 cycles a beat.
+
+With no run open, the burst goes to the run with the lowest key while the
+latency is under 16 cycles. From 16 cycles it goes to the run with the
+least in flight over its share of the latency, and round-robin among
+equal runs. The share is the run's part of the last four records taken
+(an even share before the merge has taken four) of the beats that the
+latency covers, and a run that supplied two or more of the four has one
+burst (4 beats) more.
+
+While the latency is under 16 cycles, later bursts are one beat long, so
+that a burst for a run that is not needed costs the merge 4 cycles and not
+16. No later burst goes out before the latency is known to be under 16
+cycles or not.
 
 3.5 Staging read
 ----------------
@@ -335,32 +338,19 @@ the dominant run's, the same holds once the other runs' regions have
 filled, or have stopped taking bursts as they do with this read order:
 runs of 200 to 401 records against three runs of 20 or of 90, at ``L``
 from 1 to 80, added 2 cycles a record between counts of one parity (run
-merge-reads-3). The testbench holds every uneven MERGE of its merge run
+merge-reads-5). The testbench holds every uneven MERGE of its merge run
 to the bound, among them runs whose key ranges follow one another at
 ``L`` of 1 and of ``L_max``, a run of 400 records below three runs of 90
 at ``L`` of 8, 16 and 30 and one of 1,000 at 8, output that changes run
 after every few records at ``L`` of 1, 2, 5, 10 and 20, streaks of one
 length at ``L`` of 10 and 20, a run that supplies every other record
 while three runs share the rest at ``L`` of 16, 18, 24 and 40, two runs
-that take turns below two others at 18, and four runs of one key at 1
-and 8. The PE bench holds four runs of 60 at ``L`` = 1 to it on PEs of
-4, 8 and 12 query entries.
-
-The bound is not met by every data set whose output changes run every
-few records. When a run's next record has not reached the run-head
-buffer as the run wins, its next register stays empty, and the merge
-stalls an interval when that run wins again, since the buffer gives one
-record an interval and every interval takes one. From 16 cycles the read
-order also guesses which run follows a streak, and a wrong guess leaves
-the merge waiting for a burst. Each such stall costs 2 cycles, and their
-number grows with the length of the runs. Over the data sets of the
-probe's seeds 1 to 100 (``scripts/merge_probe.sh``, 16,000 tasks of runs
-of up to 120 records at eight latencies), 30 tasks at ``L`` = 1 take 2 to
-6 cycles more than the bound, and none at a larger ``L``; ``make
-merge-misses`` holds those 30 to the bound and fails. Four runs of 6,000
-records in streaks of 1 to 9 take 64, 74, 44, 34 and 234 cycles more than
-the bound at ``L`` of 1, 2, 5, 8 and 16 (run merge-reads-4); ``make
-merge-streaks`` holds them to it and fails.
+that take turns below two others at 18, four runs of one key at 1 and 8,
+and four runs of 1,500 records whose output comes in streaks of 1 to 9
+at 1, 2, 5, 8 and 16. The project's checks hold four runs of 6,000 such
+records at the same latencies, and the 160 data sets of the MERGE probe
+(``scripts/merge_probe.sh``), to it too. The PE bench holds four runs of
+60 at ``L`` = 1 to it on PEs of 4, 8 and 12 query entries.
 
 Above ``L_max`` the PE waits for data and no cycle count is specified.
 
