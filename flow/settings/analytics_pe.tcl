@@ -23,10 +23,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFASRHQN* DHLx* DLL
 # a near-square aspect takes whichever grid step lies nearer. The top's
 # width is four partitions wide, and its die goal leaves the partition
 # about 131.5 um: at 1.0 the height snapped down and the die came out
-# 131.706 um wide; at 1.02 it snaps up. A utilization of 0.5306 gives a
+# 131.706 um wide; at 1.02 it snaps up. A utilization of 0.5314 gives a
 # core of 2,322 sites by 59 macro grid steps and a die of 129.708 x 131.760
-# um (17,090 um2) for netlists of 8,470 to 8,480 um2 of cells and macros.
-set core_utilization 0.5306
+# um (17,090 um2) for netlists of 8,490 to 8,493 um2 of cells and macros.
+set core_utilization 0.5314
 set core_aspect      1.02
 
 # Core edge to die edge; 2.16 um is 8 rows and 45 M4 tracks, so macros

@@ -88,6 +88,7 @@ module pe_read_req (
   logic [5:0]   cap [4];
   logic [3:0]   lowest;
   logic [3:0]   open_runs;
+  logic [5:0]   limit [4];
   logic [3:0]   open_lowest;
   logic [3:0]   streak;
   logic [3:0]   half;
@@ -145,7 +146,11 @@ module pe_read_req (
   //   supplied each of the last four records taken, where that is more. A
   //   burst falls due with the window in flight, and that run must then take
   //   it, or a long stretch of one run sends every few bursts to a run that
-  //   the merge does not need.
+  //   the merge does not need;
+  // * at either latency, below its share of the window and one burst more
+  //   (the cap below) for a run that supplied two or more of the last four
+  //   records taken, where that is more, since a run that supplies most of
+  //   the output needs that much in flight.
   // With no run open, the burst goes to the lowest run below 16 cycles, and
   // from 16 cycles to the run with the least in flight over its share of the
   // latency, round robin among equals. The share follows the runs of the
@@ -184,9 +189,11 @@ module pe_read_req (
 
     assign excess[run]    = 7'(owed_q[run]) - 7'(cap[run]);
     assign lowest[run]    = eligible_q[run] && ((lower_q[run] | ~eligible_q | (4'd1 << run)) == 4'hf);
+    // beats in flight below which a run is open, or below its cap
+    assign limit[run]     = (streak[run] && window > 6'd2) ? window + 6'd2
+                          : short_q ? 6'd4 : half[run] ? 6'd5 : 6'd1;
     assign open_runs[run] = eligible_q[run]
-                         && (owed_q[run] < ((streak[run] && window > 6'd2) ? window + 6'd2
-                                            : short_q ? 6'd4 : half[run] ? 6'd5 : 6'd1));
+                         && (owed_q[run] < limit[run] || (half[run] && owed_q[run] < cap[run]));
   end
 
   // lowest key among the open runs
