@@ -267,10 +267,14 @@ set hold_margin            10
 # tracks (GRT-9010), at x = 381 um; a cut of 10% routed clean in run
 # recovery-5. With the clock clusters of 30 the repair behind the global
 # route left one edge in the band over capacity at 10% and at 12%, and 8%
-# routed clean with no marker (run recovery-9).
+# routed clean with no marker (run recovery-9). With the partition views of
+# b2ef680 the repair left two edges in the band two tracks over the 8% cut,
+# with free tracks (GRT-9010), at x = 251 and 424 um; a cut of 6% routed
+# with no overflow, and detailed routing ended without a marker after its
+# first call (run release-16).
 #                          layers  capacity cut
 set route_layer_adjustments {
-                           M2      0.08
+                           M2      0.06
                            M3-M7   0.00
 }
 
