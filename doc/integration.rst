@@ -16,8 +16,8 @@ handoff``, which ``make signoff`` also reaches, into ``build/handoff/``.
 ``MANIFEST.txt`` there gives each file's size and SHA-256 and the commit
 it was built from. Nothing built is committed.
 
-Every figure of this note comes from run release-15, the build of
-release 1.7, and was read from that build's hand-off views and sign-off
+Every figure of this note comes from run release-16, the build of
+release 1.8, and was read from that build's hand-off views and sign-off
 reports.
 
 The hand-off views are listed below. ``<level>`` is ``analytics_engine`` or
@@ -73,8 +73,8 @@ The hand-off views are listed below. ``<level>`` is ``analytics_engine`` or
 The timing reports come from the flow's own timer and read slightly
 differently from sign-off, whose figures are in the README. The engine's
 Liberty views give the clock tree path from ``clk`` at each corner; at SS,
-at the smallest input slew, it runs from 480 to 636 ps for ``clk`` and
-from 531 to 572 ps for ``ctrl_clk``.
+at the smallest input slew, it runs from 514 to 641 ps for ``clk`` and
+from 513 to 554 ps for ``ctrl_clk``.
 
 2. Outline and pins
 ===================
@@ -128,28 +128,26 @@ counted positive.
      - ``ctrl_clk`` may be late by
      - ``ctrl_clk`` may be early by
    * - SS
-     - 157.8 / 61.8 ps
-     - 36.1 / 110.4 ps
-     - 36.1 ps
-     - 110.4 ps
+     - 179.4 / 61.7 ps
+     - 123.6 / 69.1 ps
+     - 61.7 ps
+     - 69.1 ps
    * - FF
-     - 499.8 / 51.8 ps
-     - 527.2 / 12.6 ps
-     - 51.8 ps
-     - 12.6 ps
+     - 547.2 / 38.9 ps
+     - 555.8 / 12.3 ps
+     - 38.9 ps
+     - 12.3 ps
 
 A later ``ctrl_clk`` takes from the hold slack of the paths into
 ``ctrl_clk`` and from the setup slack of the paths out of it, and an
 earlier one from the hold slack of the paths into ``clk`` and the setup
 slack of the paths into ``ctrl_clk``. The chip must therefore keep
-``ctrl_clk`` within 12.6 ps before ``clk`` at the block's pins, FF's hold
-into ``clk``, and within 36.1 ps after it, SS's setup from ``ctrl_clk``
-into ``clk``. Inside the block sign-off reads the port registers of
-``clk`` within 43.7 ps of their mean arrival at SS, 41.5 ps at TT and
-37.3 ps at FF in ``func``, and those of ``ctrl_clk`` within 7.0, 3.0 and
-3.4 ps (against sign-off's 50 ps for ``clk`` and 100 ps for
-``ctrl_clk``). The furthest ``clk`` register at every corner is the core
-reset register ``u_reset_regs.core_rst_n``.
+``ctrl_clk`` within 12.3 ps before ``clk`` at the block's pins, FF's hold
+into ``clk``, and within 38.9 ps after it, FF's hold into ``ctrl_clk``. Inside the block sign-off reads the port registers of
+``clk`` within 12.9 ps of their mean arrival at SS, 9.8 ps at TT and
+8.9 ps at FF in ``func``, and those of ``ctrl_clk`` within 7.0, 7.0 and
+6.9 ps (against sign-off's 50 ps for ``clk`` and 100 ps for
+``ctrl_clk``).
 
 ``rst_n`` is synchronous to ``clk`` and is also the buffer port's ARESETn.
 It must be held low for at least 16 ``clk`` cycles. ``ctrl_rst_n`` is
@@ -170,13 +168,13 @@ no clock control of its own for the idle state.
 The block's supply pins are its M9 straps, 1.6 um wide, a VDD and a VSS
 strap in every 10.8 um across the whole die. The chip's grid must join
 them from above. The specification allows 3% of static drop on each
-supply, with 3 mW for every active memory. Sign-off measured 1.35% on VDD
+supply, with 3 mW for every active memory. Sign-off measured 1.34% on VDD
 and 1.27% on VSS inside the top, fed over its M9 pins with each partition
-at its own 25.13 mW, and 0.59% on VDD and 0.60% on VSS inside a partition
+at its own 25.08 mW, and 0.58% on VDD and 0.60% on VSS inside a partition
 from its own pins. The chip's grid must therefore keep its own drop to
-the M9 straps within 1.06% on VDD (1.13% on VSS), so that each sum stays
-within 3%. The block draws 164.3 mW in the bench's workload at TT; with
-the clock running and no task queued its standard cells draw 6.1% of
+the M9 straps within 1.07% on VDD (1.13% on VSS), so that each sum stays
+within 3%. The block draws 164.1 mW in the bench's workload at TT; with
+the clock running and no task queued its standard cells draw 5.5% of
 their full-load power.
 
 6. Test
@@ -210,29 +208,25 @@ layout, so DRC and LVS stop at their pins.
 Sign-off's DRC runs the flow's KLayout deck for ASAP7 (the kit has no
 sign-off deck) on a sample of the die: 37 of the partition's 182 windows
 of 10 um and 325 of the top's 1,624 in one run, drawn by a seed. The
-partition's layout was also checked with two more seeds (74 distinct
+partition's layout was also checked with two more seeds (75 distinct
 windows in all), and the top's with the default seed only.
 The kit has no antenna rules, so sign-off's antenna check does not apply.
 Sign-off's LVS traces the GDS's metal and vias to every pin, supplies
 included, and holds each cell's layout to its library's; it extracts no
 device. At the top each partition is timed by its Liberty views; a flat timing run of both levels' netlists and
-parasitics at SS and FF in both modes confirms it (setup +24.7 ps at SS,
-hold +5.6 ps at FF).
+parasitics at SS and FF in both modes confirms it (setup +19.4 ps at SS,
+hold +5.1 ps at FF).
 
 8. Limitations and open items
 =============================
 
-The engine holds 192,033 placed instances without fill, against the
+The engine holds 193,238 placed instances without fill, against the
 requirements' figure of about 115,000 and the goal of 180,000 of release
-1.1 (README, Section 1). The partition's hold slack is +4.4 ps and the
-top's +7.1 ps at FF, the flat timing's setup +24.7 ps at SS, and the top's
-clock slew 59.3 ps at TT against sign-off's 60 ps. Completions that wait
+1.1 (README, Section 1). The partition's hold slack is +5.0 ps and the
+top's +2.7 ps at FF, and the flat timing's setup +19.4 ps at SS. Completions that wait
 to enter the completion queue together go in an order that the interface
 leaves free. The plan's bound on uneven MERGE holds for runs in ascending
-key order, and is not met by long outputs whose run changes every few
-records: four runs of 6,000 records in streaks of 1 to 9 exceed it by 34
-to 234 cycles at read latencies of 1 to 16 cycles, and 30 of the 16,000
-data sets of the MERGE probe's seeds 1 to 100 by 2 to 6 cycles at a
-latency of 1 cycle (implementation plan, Section 5). Mutants of both
+key order; with an unsorted run the cycle count is free (implementation
+plan, Section 5). Mutants of both
 levels survive the bench, for the reasons in the test plan, Section 5. The open items of the release stand
 in the README.

@@ -247,14 +247,17 @@ limit:
   have room for it; otherwise, in a long stretch of one run, every few
   bursts go to a run that the merge does not take from, each costing the
   merge 4 cycles a beat.
+* At either latency, fewer than its cap (below) for a run that supplied
+  two or more of the last four records taken, where that is more. A run
+  that supplies most of the output in random order needs that much in
+  flight.
 
 With no run open, the burst goes to the run with the lowest key while the
 latency is under 16 cycles. From 16 cycles it goes to the run with the
-least in flight over its share of the latency, and round-robin among
-equal runs. The share is the run's part of the last four records taken
-(an even share before the merge has taken four) of the beats that the
-latency covers, and a run that supplied two or more of the four has one
-burst (4 beats) more.
+least in flight over its cap, and round-robin among equal runs. A run's
+share of the window is its part of the last four records taken (an even
+part before the merge has taken four), and its cap is that share, with
+one burst more for a run that supplied two or more of the four.
 
 While the latency is under 16 cycles, later bursts are one beat long, so
 that a burst for a run that is not needed costs the merge 4 cycles and not
@@ -350,7 +353,11 @@ and four runs of 1,500 records whose output comes in streaks of 1 to 9
 at 1, 2, 5, 8 and 16. The project's checks hold four runs of 6,000 such
 records at the same latencies, and the 160 data sets of the MERGE probe
 (``scripts/merge_probe.sh``), to it too. The PE bench holds four runs of
-60 at ``L`` = 1 to it on PEs of 4, 8 and 12 query entries.
+60 at ``L`` = 1 to it on PEs of 4, 8 and 12 query entries. Four tasks of
+the merge run at ``L`` = 44, in which one run gives every other record,
+are held to the counts of this read order plus 8 cycles (run
+merge-reads-5), tighter than the bound, so that a change of the read
+order from 16 cycles shows.
 
 Above ``L_max`` the PE waits for data and no cycle count is specified.
 

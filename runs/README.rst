@@ -776,6 +776,40 @@ the stage does not give.
      - 0
      - 0
      - \-
+   * - merge-reads-5
+     - b2ef680
+     - PE
+     - bench: MERGE read order against long outputs of short streaks and
+       outputs mostly from one run; the probe at seeds 1 to 100; the
+       read-order holds
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - release-16
+     - 09f10c6
+     - PE, top
+     - clean checkout: partition SIGNOFF PASS; the top's global route
+       left 2 overflowed edges after its repair, and the flow stopped
+     - \-
+     - \-
+     - \-
+     - 2
+     - \-
+     - \-
+   * - release-16
+     - a25f68b
+     - PE, top
+     - the same folder at a25f68b: M2's cut of the global routes at 6%;
+       the top again from its floorplan, sign-off, checks, hand-off
+     - TOP_SETUP
+     - 0
+     - TOP_HOLD
+     - 0
+     - 0
+     - \-
 
 The records of these runs follow in this folder, one file a run;
 top-signoff-2 is recorded with top-signoff-1, pe-signoff-3 and pe-signoff-4
@@ -788,7 +822,8 @@ merge-reads-1, recovery-7 and release-9 have records of their own, and so
 do merge-reads-2, recovery-8 and release-11, whose record also covers
 release-10, and merge-reads-3, recovery-9 and release-14, whose record
 also covers release-12 and release-13; bench-6, merge-reads-4 and
-release-15 have records of their own, and release-15's covers bench-7. The recovery runs are families of variants,
+release-15 have records of their own, and release-15's covers bench-7;
+merge-reads-5 and release-16 have records of their own. The recovery runs are families of variants,
 each built in a folder of its own from the working trees that led to the
 commit named. Their rows give the kept variant's figures at its last
 stage, but for recovery-2, whose row gives the global route of its
@@ -825,8 +860,9 @@ Release    Commit       Built from          Runs
 1.6        7d6995f      b2bede5             release-14; release-12
                                             (125419b) and release-13
                                             (4e550c2) stopped
-1.7        see README   ddeef9d             release-15, first at cfb29da
+1.7        4396f7b      ddeef9d             release-15, first at cfb29da
                                             and carried on at 2791975
+1.8        see README   a25f68b             release-16, first at 09f10c6
 =========  ===========  ==================  ==========================================
 
 A tag made in an earlier session was not seen on the landed branch, so
