@@ -804,9 +804,9 @@ the stage does not give.
      - PE, top
      - the same folder at a25f68b: M2's cut of the global routes at 6%;
        the top again from its floorplan, sign-off, checks, hand-off
-     - TOP_SETUP
+     - +49.8
      - 0
-     - TOP_HOLD
+     - +2.7
      - 0
      - 0
      - \-
